@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed in two rounds by engineers who had no part in it, given only the
+requirements and the plan. They worked concrete cases through it, recomputed its budgets
+and reported only faults that they could show, each with its failing case. The plan was
+then fixed, and the specification holds every fix below. Bench runs are named as in the
+specification, section Verification.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Depth 2, base 100 missing, 101 and 102 ready. Packet 100 is accepted but becomes
+       ready only four cycles later. Meanwhile the playout sees the base not ready, plays
+       AIS and moves on, so the late ready write lands in a slot that now stands for 116.
+       100's payload is played as 116, or its segment leaks. A disable in that window
+       does the same.
+     - critical
+     - A slot is missing only while its accepted bit is clear, so an accepted base is
+       waited for (at most five cycles). A ready or rollback write whose slot is no longer
+       accepted, or whose flow is disabled, frees the segment.
+     - ``reorder``, and the pipeline model in Protocol models
+   * - R2
+     - 64 flows at depth 5 with in-order traffic. After 256 packets every flow holds 4
+       ready segments, the pool is empty, no flow reaches its depth and no base is
+       missing. Every packet is dropped and nothing plays again. A refill of every flow
+       after a fabric outage reaches the same state.
+     - critical
+     - The register file refuses an enable that takes the sum of the enabled depths above
+       240, the pool less a 16-segment reserve.
+     - ``pool``, and the message model in Protocol models
+   * - R3
+     - A flow is enabled with its multiframe count at 0 while its stream carries MFAS
+       200. Nothing brings the MFAS byte to the context, so ``odu_mfs`` and every AIS MFAS
+       byte stay 200 off, and also after a resynchronization.
+     - critical
+     - The buffer manager copies the MFAS byte into the descriptor when a frame starts at
+       offset 121 or less, and the playout loads the count from it. A resynchronization
+       leaves the flow unaligned until its next real frame start.
+     - ``loss`` (random MFAS phases), ``catchup`` (resynchronization)
+   * - R4
+     - Depth 15, bases B and B + 1 lost. Only 14 later segments fit in the window, so the
+       depth rule never declares the base lost. B + 16 and later arrive ahead and are
+       dropped, and the resynchronization then frees the good segments. The mapper gets
+       nothing for 23 numbers and loses alignment.
+     - critical
+     - A missing base is declared lost once a segment at offset depth or more is accepted.
+       An ahead packet within the catch-up bound starts a catch-up that plays AIS for every
+       skipped number. Only far jumps resynchronize, after eight in a row.
+     - ``catchup`` (bursts of 2, 9, 15, 16, 100 and 2,000 losses at depths 8 and 15)
+   * - R5
+     - A frame starts at offset 124 of segment N, and N + 1 is lost. FAS bytes 5 and 6 and
+       the MFAS byte fall in N + 1, which AIS fills with ones, so the mapper sees
+       F6 F6 F6 28 FF FF and MFAS FF. Six of the 64 frame phases are hit.
+     - major
+     - AIS segments carry the FAS and MFAS bytes wherever they fall, including those of a
+       frame that started up to 6 bytes before the segment.
+     - ``loss`` (offsets 122 to 127 with the next segment lost)
+   * - R6
+     - ``rst_odu_n`` at its minimum length starts 2 cycles after a segment is picked.
+       Words 0 to 5 are lost, and words 6 and 7 enter the empty FIFO without a sideband
+       entry. They are read as a segment start, and every later segment's markers are two
+       words off.
+     - critical
+     - The FIFO holds whole segments only. The scheduler treats it as full while either
+       side is in reset, and after a FIFO reset the write side drops the rest of a segment
+       in flight (counted) and restarts at a segment's first word.
+     - ``reset_alone`` (``rst_odu_n`` at each cycle of a segment transfer)
+   * - R7
+     - SRAM clock pins tapped 20 to 30 ps early at the fast corner lead by 40 to 60 ps at
+       the slow corner. With a 60 ps flop spread the ``clk_pkt`` skew over all sinks is
+       100 to 120 ps, over the 80 ps limit.
+     - major
+     - Skew is measured at the slow corner over every sink, macro clock pins included. The
+       SRAM clock pins lead by at most 20 ps and the flop spread is about 50 ps. Delay
+       cells, about two a pin, meet the rest of the SRAM hold.
+     - flow: the project's skew and insertion script on the first clock tree, and the hold
+       report
+   * - R8
+     - With a minimum input delay of 0 taken from the port's ideal edge, every west input
+       needs its register's full clock latency (315 ps at the slow corner) in delay cells,
+       about 230 um2, which the hold budget did not hold.
+     - major, in part
+     - Port delays count from the mean clock arrival at the block's registers, so a west
+       input needs about one delay cell, 20 um2 for all of them, on its own line of the
+       hold budget. A non-zero minimum input delay was not adopted, because the interface
+       gives none and 0 is the strict case.
+     - flow: hold report by edge on the first routed layout
+   * - R9
+     - The loop cycle 1 budget of about 800 ps left out the skew between the label
+       table's and the sequence unit's clock branches and the 5% derate on unshared clock
+       paths. With them about 735 ps remain, only 75 ps above the 660 ps estimate.
+     - major
+     - The stage is budgeted at 735 ps, and its registers sit under one clock branch.
+     - flow: placed timing at the slow corner on the first netlist, within 5% of the
+       period
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Catch-up end. Base 100, packets 100 to 119 lost, and 120 starts a catch-up. If the
+       catch-up ends when 120 enters the window, the flow stops at base 105. Packet 121
+       then arrives 16 ahead, is dropped and starts another catch-up, so every catch-up
+       costs at least one more good packet, which is played as AIS.
+     - major
+     - A catch-up ends only when an advance takes the base past its target. Packets that
+       fit the window meanwhile are accepted, and a further ahead packet moves the target.
+     - ``catchup`` (the end of a catch-up)
+   * - S2
+     - Scheduler. One flow at 40.3 Gb/s and 47 slow flows at depth 4. After a burst that
+       leaves every slow flow eligible, round-robin gives the fast flow one pick in 48,
+       about one every 427 ns, while 17 of its packets arrive. Its window overflows, its
+       packets are dropped as ahead, and they reach the mapper as AIS although the network
+       lost nothing.
+     - critical
+     - Every eligible flow gets an urgency class from its span, its depth and its
+       catch-up, and the scheduler picks from the highest class, round-robin within it. A
+       flow that falls behind rises above every flow that only holds its depth.
+     - ``mixed_rate`` (nothing lost)
+   * - S3
+     - Jitter burst. A flow at depth 8 starts after 8 segments and then releases every
+       ready base. It drains at the egress rate and from then on plays each segment as it
+       arrives, so it buffers nothing. A packet delayed by more than one interval leaves a
+       gap in the ODU stream, and the delay seen by the mapper changes after every burst.
+     - major
+     - A ready base is released only while the span is at least the depth, so a flow at
+       depth D holds D - 1 segments between releases. A catch-up, and a low pool for a
+       flow with span 1 or more, release at once.
+     - ``mixed_rate`` (steady delay at depth 8)
+   * - S4
+     - Asynchronous reset assertion. The kit's scan flops have no asynchronous reset, so
+       an asynchronously asserted reset reaches them as a synchronous input that changes
+       anywhere in the cycle, on a path that cannot be timed. Flops of one domain can
+       enter reset a cycle apart. The bits of the FIFO write pointer, for example, can
+       clear in different cycles, and the read side then samples a value that is neither
+       the old pointer nor zero.
+     - major
+     - Assertion and release both pass through a plain two-flop synchronizer in every
+       domain that the reset reaches. The specification gives the up to two cycles before
+       a domain enters reset and derives every reset's minimum length.
+     - ``reset_alone``, ``reset_all``
+   * - S5
+     - Two losses during a fill. A flow at depth 15 loses two of its first packets. Its
+       window then holds at most 14 segments, so a start rule that counts held segments
+       never fires. The following packets arrive ahead, and the flow never starts.
+     - critical
+     - A flow plays once its span reaches its depth, or when a catch-up starts. A missing
+       base is declared lost when the span is at least depth + 1, in a catch-up, or under
+       a low pool with span 1 or more. An accepted base that is not ready is waited for.
+     - ``catchup`` (two losses during a fill)
+   * - S6
+     - Far-late restart. The far end restarts its numbering at 0 while the base is
+       10,000. Every restarted packet is late and dropped until the new numbers climb
+       back to the base, 10,000 packets later. At 1.25 Gb/s the flow plays nothing for
+       about 8 ms, and a restart up to 32,768 behind costs as many packets.
+     - major
+     - A packet more than the catch-up bound behind the base counts towards
+       resynchronization like a far jump ahead. Eight such packets in a row, in any mix,
+       restart the window at the eighth, which is accepted.
+     - ``catchup`` (far-late restart)
