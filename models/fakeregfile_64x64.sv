@@ -1,0 +1,38 @@
+// Simulation model of the 64x64 two-clock register file, ports as its LEF and Liberty views
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:63];
+
+  // Write port, bit mask high writes
+  always @(posedge wclk) begin
+    if ((^wen_in === 1'bx) || (wen_in && (^waddr_in === 1'bx))) begin
+      for (int row = 0; row < 64; row++) begin
+        memory[row] <= 'x;
+      end
+    end
+    else if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // Read port, data valid only in the cycle after ren_in
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+    else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
