@@ -1,0 +1,94 @@
+# Pin order: each edge lists its ports in order, west and east from north to south, north from west to east
+
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc bus {name high low} {
+  set bits {}
+  for {set i $high} {$i >= $low} {incr i -1} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Packet side: control and clock on top, then the word from byte 0, whose label and control word feed the band
+set west [concat pkt_tvalid pkt_tlast pkt_tready clk_pkt rst_pkt_n \
+  [bus pkt_tkeep 31 0] [bus pkt_tdata 255 0]]
+
+# ODU side, in the band above the macro row
+set east [concat clk_odu rst_odu_n odu_ready odu_valid odu_sos odu_ais odu_sof odu_mfs \
+  [bus odu_sof_lane 3 0] [bus odu_flow 5 0] [bus odu_data 127 0]]
+
+# APB and scan, above the APB slave
+set north [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
+  [bus apb_paddr 11 0] [bus apb_pwdata 31 0] [bus apb_prdata 31 0] \
+  scan_clk scan_mode scan_en [bus scan_in 15 0] [bus scan_out 15 0]]
+
+# Every port must be in one list, once
+set listed [concat $west $east $north]
+set ports [lmap bterm [$block getBTerms] { $bterm getName }]
+if {[llength [lsort -unique $listed]] != [llength $listed]} {
+  error "pins: a port is listed twice"
+}
+foreach port $ports {
+  if {$port ni $listed} { error "pins: $port has no edge" }
+}
+foreach port $listed {
+  if {$port ni $ports} { error "pins: $port is not a port of the design" }
+}
+
+# Spreads the ports evenly from one end of a stretch to the other, alternating between two layers
+proc place_edge {ports edge from to layers} {
+  global die_width die_height
+  set count [llength $ports]
+  set step [expr {($to - $from) / double($count)}]
+  set i 0
+  foreach port $ports {
+    set along [expr {$from + ($i + 0.5) * $step}]
+    set layer [lindex $layers [expr {$i % 2}]]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_width $along] }
+      north { set location [list $along $die_height] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+  puts [format "pins: %-5s %3d ports, %.3f um apart, %.2f to %.2f um" $edge $count $step $from $to]
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Top of the macro row and the span of the western payload pair
+set row_top 0.0
+set apb_west $die_width
+set apb_east 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row_top [expr {max($row_top, [$box yMax] / double($dbu))}]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set x [expr {[$box xMin] / double($dbu)}]
+    if {$x < $apb_west} { set apb_west $x }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] / double($dbu) < $apb_west + 50} {
+    set apb_east [expr {max($apb_east, [$box xMax] / double($dbu))}]
+  }
+}
+
+# West and east pins count from the north, so the lists are placed from the top down.
+place_edge [lreverse $west] west [expr {$core_bottom + 1}] [expr {$core_top - 1}] {M4 M6}
+place_edge [lreverse $east] east [expr {$row_top + 2}] [expr {$core_top - 1}] {M4 M6}
+place_edge $north north $apb_west $apb_east {M5 M7}
+
+write_def $results/2_2_pins.def

@@ -1,0 +1,84 @@
+include = "signoff/minehead_iwf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Shift mode names each tree's copy of scan_clk, to cut the paths between trees; they are held as scan_clk.
+[[timing.clock]]
+name = ["scan_clk_pkt", "scan_clk_odu", "scan_clk_apb"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.1]
+
+# Scan ports in functional mode keep the north edge's budget, as the APB ports do.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# SRAMs of the kit; two of them need models of our own
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Scan chains are stitched after the first placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_write.write_gray*", "u_egress.u_read.read_gray*"]
+reason = "FIFO pointers cross as Gray codes through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bus_request", "u_registers.bus_acknowledge"]
+reason = "APB request and acknowledge, four-phase"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bus_address*", "u_apb.bus_write", "u_apb.bus_write_data*", "u_registers.bus_read_data*", "u_registers.bus_error"]
+reason = "APB address, data and response are held from the request to the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_write.sideband*"]
+reason = "a sideband entry is written before the write pointer that covers its segment crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pkt_n", "rst_odu_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pkt_n", "rst_odu_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers run on the scan clock and hold no functional state"
