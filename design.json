@@ -48,7 +48,7 @@
     {
       "port": "scan_clk",
       "period_ns": 10,
-      "target_ns": null
+      "target_ns": 10
     }
   ],
   "reset": {
