@@ -29,16 +29,18 @@ First round
      - A slot is missing only while its accepted bit is clear, so an accepted base is
        waited for (at most five cycles). A ready or rollback write whose slot is no longer
        accepted, or whose flow is disabled, frees the segment.
-     - ``reorder``, and the pipeline model in Protocol models
+     - ``reorder`` (swapped pairs, a disable during a write), and the pipeline model in
+       Protocol models
    * - R2
      - 64 flows at depth 5 with in-order traffic. After 256 packets every flow holds 4
        ready segments, the pool is empty, no flow reaches its depth and no base is
        missing. Every packet is dropped and nothing plays again. A refill of every flow
-       after a fabric outage reaches the same state.
+       after a fabric outage reaches the same state. At 44 flows, depth 7 does the same.
      - critical
      - The register file refuses an enable that takes the sum of the enabled depths above
        240, the pool less a 16-segment reserve.
-     - ``pool``, and the message model in Protocol models
+     - ``pool`` (the refused write and a refill after an outage), and the message model in
+       Protocol models
    * - R3
      - A flow is enabled with its multiframe count at 0 while its stream carries MFAS
        200. Nothing brings the MFAS byte to the context, so ``odu_mfs`` and every AIS MFAS
@@ -84,8 +86,8 @@ First round
      - Skew is measured at the slow corner over every sink, macro clock pins included. The
        SRAM clock pins lead by at most 20 ps and the flop spread is about 50 ps. Delay
        cells, about two a pin, meet the rest of the SRAM hold.
-     - flow: the project's skew and insertion script on the first clock tree, and the hold
-       report
+     - no bench run (layout). The project's skew and insertion script on the first
+       clock tree, and the hold report
    * - R8
      - With a minimum input delay of 0 taken from the port's ideal edge, every west input
        needs its register's full clock latency (315 ps at the slow corner) in delay cells,
@@ -95,15 +97,15 @@ First round
        input needs about one delay cell, 20 um2 for all of them, on its own line of the
        hold budget. A non-zero minimum input delay was not adopted, because the interface
        gives none and 0 is the strict case.
-     - flow: hold report by edge on the first routed layout
+     - no bench run (layout). The hold report by edge on the first routed layout
    * - R9
      - The loop cycle 1 budget of about 800 ps left out the skew between the label
        table's and the sequence unit's clock branches and the 5% derate on unshared clock
        paths. With them about 735 ps remain, only 75 ps above the 660 ps estimate.
      - major
      - The stage is budgeted at 735 ps, and its registers sit under one clock branch.
-     - flow: placed timing at the slow corner on the first netlist, within 5% of the
-       period
+     - no bench run (layout). Placed timing at the slow corner on the first netlist,
+       within 5% of the period
 
 Second round
 ------------
@@ -158,7 +160,8 @@ Second round
      - Assertion and release both pass through a plain two-flop synchronizer in every
        domain that the reset reaches. The specification gives the up to two cycles before
        a domain enters reset and derives every reset's minimum length.
-     - ``reset_alone``, ``reset_all``
+     - ``reset_alone`` and ``reset_all`` (each reset alone and all together, at the minimum
+       lengths)
    * - S5
      - Two losses during a fill. A flow at depth 15 loses two of its first packets. Its
        window then holds at most 14 segments, so a start rule that counts held segments
@@ -178,3 +181,11 @@ Second round
        resynchronization like a far jump ahead. Eight such packets in a row, in any mix,
        restart the window at the eighth, which is accepted.
      - ``catchup`` (far-late restart)
+
+The testbench has two known weaknesses:
+
+* The R6 path that drops the words of a cut segment after the reset, up to the next first
+  word, is not reached. At the minimum length of ``rst_odu_n`` the remaining words of a cut
+  segment always fall inside the reset, so only a shorter pulse would reach it.
+* ``mixed_rate`` does not catch the removal of class 3 alone from the scheduler (S2). The
+  run still passes with only classes 0 to 2.

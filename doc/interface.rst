@@ -217,8 +217,10 @@ A well-formed packet is five words in consecutive cycles: a header and four word
 segment data. ``pkt_tkeep`` is all ones on every word, and ``pkt_tlast`` is set on word 4
 only. Word ``k`` (1 to 4) carries segment bytes ``32(k-1)`` to ``32k - 1``, the first of
 them in bits 255:248. Packets may follow one another in consecutive cycles, and
-``pkt_tvalid`` may be low between packets. The fabric must not drop ``pkt_tvalid`` inside a
-packet, and what the block does then is not specified.
+``pkt_tvalid`` may be low between packets. A gap in ``pkt_tvalid`` inside a packet makes it
+malformed, and the receiver goes on counting its words until ``pkt_tlast``. The testbench
+sends the words of every packet in consecutive cycles, except in the malformed cases with
+such a gap.
 
 .. list-table:: Header word (big-endian fields)
    :header-rows: 1
@@ -271,15 +273,17 @@ packet, and what the block does then is not specified.
      - sequence number
 
 A packet is malformed when any word has ``pkt_tkeep`` not all ones, when ``pkt_tlast`` is
-set on a word other than word 4, when word 4 has no ``pkt_tlast``, or when control word
-bits 31:28 are not zero. The receiver always takes the word after a ``pkt_tlast`` as a
+set on a word other than word 4, when word 4 has no ``pkt_tlast``, when ``pkt_tvalid`` is
+low between its header and its ``pkt_tlast``, or when control word bits 31:28 are not
+zero. The receiver always takes the word after a ``pkt_tlast`` as a
 header, so a packet without ``pkt_tlast`` on word 4 runs on until the next ``pkt_tlast``.
 
 A packet whose header word is malformed (bad ``pkt_tkeep``, bad control word bits, or
-``pkt_tlast`` on word 0) is dropped without a lookup and counted only as malformed. Any
-other packet gets its lookup and sequence decision and is counted with its outcome. If
-its shape fails later, it is counted as malformed as well, and if it was accepted it is
-rolled back, so its segment is never played.
+``pkt_tlast`` on word 0) is dropped without a lookup. Any other packet gets its lookup and
+sequence decision. If its shape fails later and it was accepted, it is rolled back, so its
+segment is never played, and the flow's last accepted number is restored. The rest of the
+decision stands (a catch-up started or moved, a far jump counted). Every malformed packet
+is counted only as received and as malformed (section Registers).
 
 
 ODU words
@@ -305,15 +309,16 @@ bits 127:0). ODU byte 0 is ``odu_data[127:120]``, so segment byte ``b`` is in OD
    * - ``odu_sof``
      - the word that holds a frame's first FAS byte, for aligned flows only
    * - ``odu_sof_lane``
-     - with ``odu_sof``, the lane of that byte
+     - with ``odu_sof``, the lane of that byte. It is 0 on every other word.
    * - ``odu_mfs``
-     - with ``odu_sof``, when that frame's MFAS is 0
+     - with ``odu_sof``, when that frame's MFAS is 0. It is 0 on every other word.
 
 The eight words of a segment leave in order, and no word of another segment comes between
 them. ``odu_valid`` may be low between them. Once ``odu_valid`` is high it stays high,
 with the word and its markers unchanged, until the word is taken, unless the egress is
 reset. ``odu_ready`` may change in any cycle. While ``odu_valid`` is low the markers are
-low and ``odu_data`` has no meaning.
+low and ``odu_data`` has no meaning. The testbench checks on every word that it is held
+until ``odu_ready`` takes it.
 
 
 Registers
@@ -343,7 +348,8 @@ where noted below.
      - ``CATCHUP_BOUND``
      - RW
      - 1024
-     - 15:0 catch-up bound. 0 makes every ahead packet a far jump.
+     - 15:0 catch-up bound. 0 makes every ahead packet a far jump. Bits 31:16 are
+       ignored.
    * - 0x008
      - ``STATUS``
      - RO
@@ -363,7 +369,7 @@ where noted below.
      - ``FLOW_STATUS[f]``
      - RO
      - 0
-     - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 aligned
+     - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 flushing, others 0
    * - 0x800 + 4f
      - ``FLOW_LOST[f]``
      - RO
@@ -380,12 +386,12 @@ where noted below.
      - 0
      - segments played, real and AIS
 
-``f`` runs from 0 to ``FLOWS - 1``. Every counter is 32 bits, saturates, and is never
+``f`` runs from 0 to ``FLOWS - 1``, the flow count of the minehead-iwf specification
+(section Data flow). Every counter is 32 bits, saturates, and is never
 cleared by a read. The global counters are cleared only by ``rst_pkt_n``. A flow's three
 counters live in the playout context and are cleared when the flow is enabled. They keep
-their values while the flow is disabled. ``FLOW_STATUS`` bit 26 may read 0, since the
-aligned flag lives in the context, and the exact bits of ``FLOW_STATUS`` may still be
-refined with the register file's design.
+their values while the flow is disabled. ``FLOW_STATUS`` has no aligned bit, since the
+aligned flag lives in the context macro.
 
 .. list-table:: Global counters
    :header-rows: 1
@@ -399,15 +405,15 @@ refined with the register file's design.
      - packets accepted, including a flow's first packet and the packet that
        resynchronizes a flow
    * - 2
-     - duplicates dropped
+     - duplicates dropped, including a packet whose slot waits for a flush walk
    * - 3
-     - late packets dropped, within the bound
+     - late packets dropped, within and beyond the bound
    * - 4
-     - ahead packets dropped, within and beyond the bound, and far-late packets
+     - ahead packets dropped, within and beyond the bound
    * - 5
      - packets dropped because the pool was empty
    * - 6
-     - packets whose label matches no enabled flow
+     - packets whose label matches no enabled flow, also when it matches a disabled one
    * - 7
      - packets whose flow was disabled between their lookup and their decision
    * - 8
@@ -415,7 +421,7 @@ refined with the register file's design.
    * - 9
      - misorders
    * - 10
-     - resynchronizations
+     - resynchronizations, counted when they happen, whatever the eighth packet's shape
    * - 11
      - accepted packets with R set
    * - 12
@@ -423,9 +429,15 @@ refined with the register file's design.
    * - 13
      - AIS segments played
    * - 14
-     - segments cut by an egress FIFO reset while they were being written
+     - segments cut by an egress FIFO reset while they were being written, once each.
+       Not counted at ``rst_pkt_n``, which clears the counters.
    * - 15
-     - segments freed by a flush (disable or resynchronization)
+     - segments freed by a flush (disable or resynchronization), including one whose
+       ready or rollback write lands after the flush has cleared its slot
+
+Counters 1 to 7, 9 and 11 count a packet once, at its ``pkt_tlast``, and only when its
+shape is good. A malformed packet is counted only in counters 0 and 8, whatever its
+decision was.
 
 Writes to ``FLOW_CONFIG[f]``:
 
@@ -436,9 +448,9 @@ Writes to ``FLOW_CONFIG[f]``:
    * - write
      - outcome
    * - enable = 1 to a disabled flow
-     - sets label, depth and enable in one cycle, clears the flow's context entry
-       (counters, frame position, multiframe count, aligned flag), and ends when the
-       clear is done. The flow has no base until its first packet is accepted.
+     - clears the flow's context entry first (counters, frame position, multiframe count,
+       aligned flag). Label, depth and enable then take effect together, in one cycle,
+       before the access ends. The flow has no base until its first packet is accepted.
    * - enable = 1 with depth 0
      - refused
    * - enable = 1 that would take the sum of enabled depths above 240
@@ -449,7 +461,8 @@ Writes to ``FLOW_CONFIG[f]``:
      - refused
    * - enable = 0
      - disables the flow and starts its flush. Label and depth are kept, and the
-       written label and depth are ignored. On a disabled flow it changes nothing.
+       written label and depth are ignored. On a disabled flow it succeeds and changes
+       nothing.
 
 Two flows may hold the same label. The lowest-numbered enabled one gets the packets.
 ``CATCHUP_BOUND`` takes every value.
@@ -460,19 +473,20 @@ Two flows may hold the same label. The lowest-numbered enabled one gets the pack
 
    * - access
      - outcome
-   * - address not mapped, including a per-flow address with ``f >= FLOWS``
+   * - address not mapped, including one with ``apb_paddr[1:0]`` not zero and a
+       per-flow address with ``f >= FLOWS``
      - refused, read or write
    * - write to a read-only register
      - refused
    * - the ``FLOW_CONFIG`` writes refused above
      - refused, nothing changes
-   * - any access while the packet side is in reset
+   * - any access while the packet side is in reset, as the bridge sees it
      - refused at once, without a handshake
 
 Accesses that wait with ``apb_pready`` low:
 
-* every access after ``rst_pkt_n`` ends, until the playout has cleared all 64 context
-  entries (64 ``clk_pkt`` cycles),
+* every access while the playout clears all 64 context entries after ``rst_pkt_n``
+  (64 ``clk_pkt`` cycles),
 * a per-flow counter read, until the context macro is free of the playout,
 * an enable, until the flow's context entry is cleared.
 
@@ -497,8 +511,11 @@ Where requests meet
        either a ready write or a rollback, never both. An advance never clears a slot
        that is accepted but not ready, so it never meets a ready or rollback write on one
        slot. A flush in the same cycle comes first, and the ready or rollback write then
-       frees its segment. That segment is counted as flushed after a ready write and only
-       as malformed after a rollback. A segment is freed exactly once in every case.
+       frees its segment, which is counted as flushed. A segment is freed exactly once in
+       every case.
+   * - a rollback and a good copy of the same number right behind it
+     - The order is free. The good copy is accepted if the rollback has cleared the slot
+       by its decision, and otherwise it is dropped as a duplicate.
    * - payload or window bank read against a write
      - The write wins, and the read retries in the next cycle, which can only delay the
        read. A read and a write never meet on one live address: a segment is read only
@@ -513,22 +530,24 @@ Where requests meet
        writes its entry within a few ``clk_pkt`` cycles, long before an enable can follow
        over APB.
    * - a label write against a lookup
-     - A label changes only while its flow is disabled, and label, depth and enable are
-       written in one cycle. A lookup therefore sees either the old disabled entry, which
-       matches nothing, or the new enabled one. For a lookup in the cycle of the enable the
-       order is free.
+     - A label changes only while its flow is disabled, and label, depth and enable take
+       effect in one cycle. A lookup therefore sees either the old disabled entry, which
+       matches nothing and makes the packet an unknown label, or the new enabled one. For
+       a lookup in the cycle of the enable the order is free.
    * - a flow disable against traffic in flight
      - A packet that matched the flow and reaches its decision after the disable is
-       dropped and counted as a disabled-flow drop. A later packet matches nothing. Every
+       dropped and counted as a disabled-flow drop. A later packet matches nothing and
+       is an unknown label. Every
        segment in the flow's window is freed and counted as flushed, and so is an accepted
        segment whose write ends after the disable. A segment picked before the disable is
        played in full and counted as played. When a disable and an advance meet in one cycle,
        the advance is applied first and the flush sees the advanced base.
    * - a FIFO reset against a segment in flight
-     - The write side drops the rest of the segment being written and counts it as cut,
-       and it starts again at the next segment's first word. Segments already in the FIFO
-       are lost with it. They stay counted as played and are not replaced by AIS. The
-       first word after the reset is a segment's first word, with ``odu_sos``.
+     - The write side drops the rest of the segment being written and counts it as cut
+       (not at ``rst_pkt_n``), and it starts again at the next segment's first word.
+       Complete segments already in the FIFO are lost with it, without a count. They stay
+       counted as played and are not replaced by AIS. The first word after the reset is a
+       segment's first word, with ``odu_sos``.
    * - two APB writes to one flow
      - APB carries one access at a time, so the second waits for the first's
        acknowledge and sees its effect. An enable right after a disable can find the
@@ -545,8 +564,9 @@ Resets
 ------
 
 Each reset pin is asynchronous to every clock, and its domain enters and leaves reset up
-to two of its cycles after the pin moves. Transfers in those cycles complete as usual. A
-packet whose words span the entry into reset is lost, and it is not counted.
+to two of its cycles after the pin moves, or three if a synchronizer flop goes metastable.
+Transfers in those cycles complete as usual. A packet whose words span the entry into
+reset is lost, and it is not counted.
 
 .. list-table:: What each reset alone does at the ports
    :header-rows: 1
@@ -560,15 +580,17 @@ packet whose words span the entry into reset is lost, and it is not counted.
      - ``pkt_tready`` low, from at most three ``clk_pkt`` cycles after the pin falls until
        at most three after it rises. Every flow is disabled afterwards, so the first
        packets are counted as unknown labels.
-     - every access ends at once with ``apb_pslverr``. After the reset, accesses wait for
-       the 64-cycle context clear. Every register and counter is at its reset value.
-     - ``odu_valid`` low, since the FIFO is reset with both sides
+     - every access ends at once with ``apb_pslverr``. An access in the first two or three
+       ``pclk`` cycles after the pin rises may still end so, and later ones wait for the
+       64-cycle context clear. Every register and counter is at its reset value.
+     - ``odu_valid`` low from the first ``clk_odu`` cycle in which the reset reaches the
+       FIFO read side, since the FIFO is reset with both sides
    * - ``rst_odu_n``
      - ``pkt_tready`` stays high, and packets are taken and buffered as usual
      - works as usual
-     - ``odu_valid`` low from at most three ``clk_odu`` cycles after the pin falls. The
-       FIFO's segments are lost and the segment in flight is cut. Output starts again
-       with a segment's first word.
+     - ``odu_valid`` low from the first ``clk_odu`` cycle of the reset, at most three
+       cycles after the pin falls. The FIFO's segments are lost and the segment in
+       flight is cut. Output starts again with a segment's first word.
    * - ``presetn``
      - no effect
      - the access in progress is abandoned, and a write it carried may or may not take

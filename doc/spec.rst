@@ -25,51 +25,84 @@ ODU words into the egress FIFO. The egress unit carries the words into the ``clk
 domain and drives them out with their frame markers. Registers sit behind an APB slave in
 ``pclk``.
 
-.. list-table:: Units
+.. list-table:: Units (cells at 64 flows)
    :header-rows: 1
-   :widths: 20 12 50 18
+   :widths: 20 12 44 12 12
 
    * - unit (module)
      - domain
      - holds
-     - estimated cells at 64 flows
+     - planned estimate
+     - synthesized
    * - ``packet_receiver``
      - clk_pkt
      - input registers, shape check, payload delay line
      - 2,500
+     - 312
    * - ``label_table``
      - clk_pkt
-     - 64 labels of 20 bits with their enables, 64 parallel comparators
+     - one 20-bit label with its enable per flow, one comparator per flow
      - 4,500
+     - 2,156
    * - ``sequence_unit``
      - clk_pkt
      - per flow the base, accepted and ready bitmaps, last accepted number and state,
        and the two-cycle loop
      - 12,000
+     - 24,268
    * - ``buffer_manager``
      - clk_pkt
      - free-segment bitmap, bank write and read control, descriptors
      - 5,000
+     - 7,886
    * - ``playout_unit``
      - clk_pkt
      - eligibility, scheduler, context update, AIS generator
      - 6,000
+     - 6,849
    * - ``egress_unit``
      - clk_pkt and clk_odu
      - FIFO pointers and synchronizers, segment sideband FIFO, output and skid registers
      - 2,500
+     -
    * - ``apb_bridge``, ``register_file``
      - pclk, clk_pkt
      - APB slave, request and acknowledge handshake, configuration and counters
      - 3,500
+     -
 
-That is about 36,000 cells and 10,500 flops after synthesis, and about 50,000 placed cells
-once the clock trees, scan, timing repair and hold repair are in. The flow count ``FLOWS``
-is a top-level parameter between 40 and 64. It is 64 until the first synthesis and is then
-set to come nearest 50,000 placed cells. Throughput does not depend on it. SRAMs, clock
-gates, clock muxes and synchronizers sit behind wrappers (``sram_payload``,
-``sram_window``, ``sram_context``, ``sram_fifo``, ``clock_gate``, ``clock_mux``,
-``sync_bit``, ``reset_sync``).
+The plan estimated about 36,000 cells after synthesis at 64 flows. The synthesized column
+comes from an open synthesis of each unit alone, mapped to LVT cells at the slow corner, and
+the sequence unit came out twice its estimate. SRAMs, clock gates, clock muxes and
+synchronizers sit behind wrappers (``sram_payload``, ``sram_window``, ``sram_context``,
+``sram_fifo``, ``clock_gate``, ``clock_mux``, ``sync_bit``, ``reset_sync``).
+
+The flow count ``FLOWS`` is a top-level parameter, which may lie between 40 and 64 and is
+chosen to come nearest 50,000 placed cells. Throughput does not depend on it. We set it
+from trial runs of the flow on the RTL of commit 125aa70 (run record Trial sizing).
+
+.. list-table:: Trial sizing
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``FLOWS``
+     - synthesized cells
+     - placed cells
+     - after the clock tree and global route, with repair
+   * - 48
+     - 41,527
+     - 46,640
+     - 52,455
+   * - 64
+     - 50,540
+     - 56,449
+     - not run
+
+Each flow costs about 620 placed cells. Four flows fewer than 48 take about 2,500 cells
+off the 52,455, so 44 flows come nearest 50,000 cells after the clock tree and repair, and
+``FLOWS`` is 44. The flow index stays 6 bits wide at every port and in every address, so
+the window bank address ``{f, s[3:2]}`` uses 6 flow bits, and the context macro keeps its
+64 entries.
 
 
 Packets
@@ -78,7 +111,9 @@ Packets
 A packet is five words. Word 0 is the header, which carries the outer label stack entry
 and the control word, and words 1 to 4 carry the 128-byte segment. The label table maps
 the 20-bit label to one of the flows. The lowest-numbered enabled flow with that label
-wins, and a label that matches no enabled flow is dropped as unknown.
+wins, and a label that matches no enabled flow is dropped as unknown, also when it matches
+a disabled one. A packet whose flow is disabled between its lookup and its decision is
+dropped as a disabled-flow drop.
 
 The control word follows the CEP form. It carries the 16-bit sequence number, a frame-start
 flag P with the byte offset of the segment's first FAS byte, a payload-invalid flag L and a
@@ -87,8 +122,8 @@ played as an AIS segment and its P is ignored. The exact layout and the shape ru
 the interface specification, section Packet format.
 
 A packet can be found malformed at its header, before any decision, or only at its end
-(an early ``pkt_tlast``, or none on word 4). A packet that was already accepted when this
-is found is rolled back: its slot is cleared and its segment returns to the pool.
+(an early ``pkt_tlast``, none on word 4, or a gap in ``pkt_tvalid`` inside the packet). A
+packet that was already accepted when this is found is rolled back (section Rollback).
 
 
 Sequence window
@@ -111,7 +146,7 @@ flow accepts after it is enabled sets its base. For every later packet we comput
        plus one.
    * - ``d < 16``, slot free, pool empty
      - dropped as a pool-empty drop
-   * - ``d < 16``, slot taken
+   * - ``d < 16``, slot taken (accepted, or waiting for a flush walk)
      - duplicate, dropped
    * - ``16 <= d <= b``
      - ahead, dropped. The flow starts a catch-up to ``seq``.
@@ -129,14 +164,29 @@ bit is set when the segment's last word and its descriptor have been written, at
 cycles later. The playout plays only ready slots, and a slot counts as missing only while
 its accepted bit is clear. So a segment that is still being written is waited for, and it
 is never declared lost. A ready or rollback write that finds its slot no longer accepted,
-or its flow disabled, frees the segment. That happens only after a flush, which is the
-only writer that clears an accepted slot ahead of the base.
+or its flow disabled, frees the segment and counts it as flushed. That happens only after a
+flush, which is the only writer that clears an accepted slot ahead of the base.
 
 For example, take a flow at base 1000. Packets 1000, 1002 and 1001 arrive in that order.
 1000 goes to slot 8, 1002 to slot 10 with a misorder (the last accepted was 1000), and
 1001 to slot 9 with a second misorder (the last accepted was 1002). A second copy of 1002
 is then a duplicate. Packet 980 is late (``d`` is 65516, 20 behind the base), and 1100 is
 ahead.
+
+
+Rollback
+~~~~~~~~
+
+A rollback undoes the accept and nothing else. The slot is cleared, the segment returns to
+the pool, the span falls back to the highest accepted offset left plus one, and the flow's
+last accepted number is restored, so the next misorder is judged against the last packet
+that stayed accepted. The rest of the decision stands. An ahead packet that turns out
+malformed keeps the catch-up it started or moved, and a far packet keeps its place in the
+far-jump count.
+
+A rolled-back first packet leaves the flow started, with its base set and its slot empty.
+A first packet that finds the pool empty is dropped and does not set the base, so the
+flow's next packet is again a first packet.
 
 
 Catch-up
@@ -168,10 +218,20 @@ flow at its decision (accepted, duplicate, pool-empty drop, late or ahead within
 clears the count. The eighth far jump in a row, in any mix of far ahead and far late,
 resynchronizes the flow:
 
-1. every segment that the flow holds is freed and counted as flushed,
-2. any catch-up ends,
-3. the base is set to the eighth packet's number, and the packet is accepted into its slot,
-4. the flow becomes unaligned until its next real frame start is played.
+1. any catch-up ends,
+2. the base is set to the eighth packet's number, and the packet is accepted into its slot,
+3. every segment that the flow held is freed and counted as flushed, by a walk over the old
+   window that frees the eighth packet's own slot first,
+4. the flow becomes unaligned until its next real frame start is played. Its multiframe
+   count is kept.
+
+A slot that still waits for the walk counts as taken, so a packet for it is dropped as a
+duplicate. The walk reaches the eighth packet's slot before that packet's descriptor is
+written. If the pool is empty when the eighth packet arrives, the window still restarts at
+its number, empty, and the packet is a pool-empty drop. One flush engine serves every
+flow. While it is busy with another flow (a disable or another resynchronization), an
+eighth far jump does not resynchronize. It is dropped as ahead or late, as its number
+says, and the count stays at seven, so the next far jump tries again.
 
 For example, a far end restarts its numbering at 0 while our base is 10,000, with the
 bound at 1,024. The restarted packets have ``d = 55536`` and lie 10,000 behind the base,
@@ -187,7 +247,13 @@ the west edge. Stage 2 compares the label with every flow's label and registers 
 hit vector. Loop cycle 1 selects the flow's state with the hit vector, computes ``d``,
 classifies the packet and allocates a segment. Loop cycle 2 writes the flow's state back.
 A packet that reads the state two cycles after another already sees that packet's write,
-and headers are at least five cycles apart, so the loop needs no bypass.
+so the loop needs no bypass.
+
+The headers of well-formed packets are at least five cycles apart. A malformed packet with
+an early ``pkt_tlast`` lets the next header come sooner, two cycles after its own header
+when ``pkt_tlast`` is on word 1, and the loop still closes, because that header's decision
+reads the state written back in the cycle before. A packet with ``pkt_tlast`` on its header
+word would bring the next header one cycle later, so it is dropped before loop cycle 1.
 
 A flow's state has four writers: the sequence decision, the buffer manager's ready and
 rollback writes, the playout's advance, and a flush (on disable or resynchronization).
@@ -212,12 +278,13 @@ pointers. A segment is freed when the playout has read its last word, on a rollb
 flush, or by a ready write that finds its slot gone.
 
 Writes take priority over reads in every bank, and a read that loses retries in the next
-cycle. Every bank takes at most one write from a packet, and headers are at least five
-cycles apart, so a bank is written at most once in five cycles. A read therefore loses at
-most once. The descriptor of a slot stays in its window bank until a new packet is accepted
-into that slot. That can happen only after the playout's advance, and its write lands at
-least five cycles after its decision, so the playout reads the descriptor in the cycle
-after the advance, or the cycle after that if it loses once.
+cycle. Every bank takes at most one write from a packet, and well-formed packets are at
+least five cycles apart, so a bank is written at most once in five cycles and a read loses
+at most once. Malformed packets can only make a read wait longer. The descriptor of a slot
+stays in its window bank until a new packet is accepted into that slot. That can happen
+only after the playout's advance, and its write lands at least five cycles after its
+decision, so the playout reads the descriptor in the cycle after the advance, or the cycle
+after that if it loses once.
 
 
 Playout
@@ -267,10 +334,12 @@ Scheduler
 ~~~~~~~~~
 
 The scheduler starts at most one segment every 8 cycles, since a segment is eight ODU
-words and the FIFO takes one a cycle, and only when the FIFO has room for 8 more words.
-An idle scheduler picks in the first cycle that a flow is eligible, which the latency
-budget relies on. Every eligible flow gets an urgency class, and the scheduler picks from
-the highest class, round-robin within the class with one rotating pointer.
+words and the FIFO takes one a cycle, and only while the egress reports room (section
+Egress). Every eligible flow gets an urgency class, and the scheduler picks from the
+highest class, round-robin within the class with one rotating pointer. The pick takes two
+cycles. The first registers the eligible flows of the highest class, and the second picks
+one of them, rotating from the flow after the last one started. The start then checks the
+flow's base bits once more, since they are two cycles old by then.
 
 .. list-table:: Urgency classes (``excess = span - depth``)
    :header-rows: 1
@@ -294,36 +363,23 @@ and the further it falls behind the higher it rises.
 Why a fast flow's wait is bounded
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Plain round-robin fails with one fast flow among many slow ones. Take one flow F at
-40.3 Gb/s (39.4 M segments/s, one every 25.4 ns) and 47 slow flows at depth 4. After a
-burst that leaves every slow flow eligible, round-robin gives F one pick in 48, about one
-every 427 ns, while 17 of its packets arrive. F's window overflows and its packets are
-dropped as ahead.
+Plain round-robin fails with one fast flow among many slow ones. Take one flow F that
+receives a packet every 27 ``clk_pkt`` cycles (25.4 ns, 40.3 Gb/s) at depth 4, and 43 slow
+flows at depth 4. After a burst that leaves every slow flow eligible, round-robin gives F
+one pick in 44, about one every 391 ns, while 15 of its packets arrive. F's window
+overflows and its packets are dropped as ahead.
 
-With the classes we argue in a fluid model, where segments are a continuous quantity and
-every pick serves an eligible flow at the egress rate ``E`` of 112.5 M segments/s (one
-segment every 8.89 ns).
+With the classes, a flow that falls behind rises to class 1 after one extra segment and to
+class 2 after two, above every flow that only holds its depth. If many flows are behind
+together, round-robin in class 2 can delay F by up to one start (8 cycles) for every other
+flow that is behind. F's window then reaches span 15, which puts it in class 3. There it is
+served within 8 cycles for every other class-3 flow, while its next packet needs 27 cycles,
+so its window does not overflow unless three or more flows are near overflow at once.
 
-1. While F is behind (excess at least 1) it is in class 1 or higher, above every slow flow
-   that only holds its depth. F therefore waits only for flows that are behind as well.
-2. The flows that are behind are served at the full rate ``E`` for as long as any of them
-   is eligible. Their backlog grows at the sum of their arrival rates less ``E``. The sum
-   of all 48 rates is below ``E`` whenever every slow flow stays below 1.56 M segments/s
-   (1.59 Gb/s), so the backlog of the flows that are behind only shrinks, and it is gone
-   after at most its initial size divided by ``E`` less that sum.
-3. While that backlog drains, F can share its class with slow flows and fall further
-   behind. Once its span reaches 15, F is in class 3 and outranks every slow flow whose
-   span is below 15. It is then picked within two segment times (17.8 ns), which is less
-   than its packet interval, so its span never passes 16 and none of its packets is dropped.
-
-The argument holds while no slow flow reaches span 15 (a burst of at most 10 segments per
-slow flow at depth 4), while no other flow is in catch-up, and while the pool does not run
-empty, since a pool-empty drop loses F's packet whatever the scheduler does. It ignores
-bank conflicts, the granularity of segments and FIFO room, and the cycles in which F's own
-packets block its advance in the sequence loop. In practice the pool binds first. The 47 slow
-flows hold 3 segments each between releases and F holds at most 16, which leaves about 99
-segments for the burst, about 2 for each slow flow. The discrete behaviour, and bursts at
-the edge of these conditions, are only tested, in the bench run ``mixed_rate``.
+This is a fluid argument, not a proof. It ignores bank conflicts, FIFO room and the cycles
+in which F's own packets block its advance in the sequence loop, and it does not help when
+the pool runs empty, since a pool-empty drop loses F's packet whatever the scheduler does.
+The bench run ``mixed_rate`` tests it.
 
 
 Frames and AIS
@@ -344,9 +400,14 @@ start moves the count on by one modulo 256.
 A real segment with P set (and L clear) re-aligns the position to its offset and makes the
 flow aligned. If its descriptor holds a valid MFAS byte (offset 121 or less), the count is
 loaded from it. For larger offsets the count runs on, and the next frame start, which lies
-64 bytes earlier in its segment, loads it. Note that a flow aligned by a frame start at
-offset 122 to 127 keeps its old count for that one frame, which after an enable is 0.
-A flow is unaligned after it is enabled and after a resynchronization.
+64 bytes earlier in its segment, loads it.
+
+An enable clears the count to 0 and leaves the flow unaligned. A resynchronization also
+leaves the flow unaligned, but it keeps the count. So when a flow's first frame start after
+an enable lies at offset 122 to 127, before any MFAS byte was loaded, that frame is played
+with MFAS 0 (``odu_mfs`` set) and the next frame with 1. The next frame start lies at
+offset 58 to 63 of its segment, so if that segment is played real with P set, its own MFAS
+byte loads the count instead.
 
 An AIS segment of an aligned flow is all ones, except that the FAS bytes and the MFAS byte
 are written wherever they fall in it. That includes the bytes of a frame that started up to
@@ -392,17 +453,26 @@ markers of the whole segment. The output is registered, with a two-entry skid bu
 because ``odu_ready`` arrives late in the cycle. The ODU word order and the markers are in
 the interface specification, section ODU words.
 
-The FIFO holds whole segments only. The scheduler counts words already promised to a
-started segment, and it treats the FIFO as full while either side is in reset. After a
-FIFO reset the write side drops the rest of any segment in flight, counts it, and starts
-again at the next segment's first word, which also writes the sideband entry. So a segment
-is never split across a reset, and the markers cannot slip against the data.
+The FIFO holds whole segments only. The egress reports room to the scheduler when the FIFO
+can take the rest of the segment being written plus 16 more words. The margin of a second
+segment is there because the playout can pick a segment a few cycles before its first word
+arrives. The room flag is low from the first cycle of a reset of either side.
+
+After a FIFO reset the write side drops the rest of any segment in flight and starts again
+at the next segment's first word, which also writes the sideband entry. So a segment is
+never split across a reset, and the markers cannot slip against the data. Every cut
+segment is counted once (counter 14), except at ``rst_pkt_n``, which clears the counters.
+Complete segments already in the FIFO are lost without a count. Note that at the minimum
+length of ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset.
+The path that drops words after the reset up to the next first word is reached only by a
+shorter pulse, so the testbench does not reach it (design review, known weaknesses).
 
 The FIFO depth covers the pointer round trip. From the read that frees a word to the next
 word written, the read pointer crosses to ``clk_pkt`` (about 3 cycles), the room flag and
-the pick take 2, the playout pipeline 5, and the write pointer crosses back (3 ``clk_odu``
-cycles), about 12 ns or 11 ODU words. With one segment of room and one segment in flight
-the egress needs about 27 words to stay busy, and 64 leave room for the playout's gaps.
+the pick take 3, the playout pipeline 5, and the write pointer crosses back (3 ``clk_odu``
+cycles), about 14 ns or 12 ODU words. The room rule lets the FIFO hold up to 48 words
+besides the open segment, far more than the round trip, so the egress stays busy through
+the playout's gaps.
 
 
 Clocks and modes
@@ -477,9 +547,10 @@ reset. Only the synchronizer flops are outside the chains.
      - the APB slave
 
 A pin edge reaches its domain's reset after more than one and at most two cycles of that
-domain's clock. During the up to two cycles between a pin falling and its domain entering
-reset the domain runs on, so a packet being received then is lost, and it is not counted,
-since the counters are then reset.
+domain's clock, or one cycle later if the first synchronizer flop goes metastable. During
+the cycles between a pin falling and its domain entering reset the domain runs on, so a
+packet being received then is lost, and it is not counted, since the counters are then
+reset.
 
 What a reset of one domain alone does:
 
@@ -488,8 +559,10 @@ What a reset of one domain alone does:
   disabled) and every counter. The FIFO is reset as a unit, since its read side is reset
   from the same pin. While the packet side is in reset the bridge ends every access with
   an error and without a handshake, and it drops any request in flight. After the release
-  the playout clears every context entry in turn, one a cycle, and an APB access that
-  arrives meanwhile waits for it to end.
+  the playout clears all 64 context entries in turn, one a cycle, and an APB access that
+  arrives meanwhile waits for it to end. The bridge sees the packet side in reset for two
+  more ``pclk`` edges after the register file has left it, so an access in that time still
+  ends with an error.
 
 ``rst_odu_n``
   The FIFO is reset on both sides. Segments already in it are lost and are not replaced by
@@ -505,85 +578,51 @@ What a reset of one domain alone does:
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset pin must stay low long enough for two things, in every domain ``D`` that it
-reaches, with cycle ``T_D``:
-
-1. ``D`` stays in reset for at least four of its own cycles. A domain enters reset at most
-   two cycles after the pin falls and leaves it more than one cycle after the pin rises,
-   so a pin low for ``L`` holds ``D`` in reset for more than ``L - T_D``. This needs
-   ``L >= 5 T_D``.
-2. Every two-flop synchronizer into ``D`` whose source the same reset clears shows the
-   reset value before ``D`` leaves reset. A source in domain ``A`` is cleared at most
-   ``3 T_A`` after the pin falls (two synchronizer cycles and one for the source flop), or
-   later if it waits for a handshake, and the synchronizer in ``D`` settles ``2 T_D``
-   after that. ``D`` leaves reset no earlier than ``L + T_D``.
+A reset pin must stay low until every handshake and pointer that it clears has settled in
+the domains that read it, before those domains leave reset. Take a flop in domain ``A``
+that the reset clears, read through a two-flop synchronizer in domain ``D``. The flop is
+cleared at most ``3 T_A`` after the pin falls (two cycles of the reset synchronizer and
+one for the flop), and the synchronizer shows the new value ``T_D`` to ``2 T_D`` later.
+With one more cycle of each clock for metastability, the value has settled at
+``4 T_A + 3 T_D``. ``D`` leaves reset no earlier than ``L + T_D`` for a pin low for ``L``,
+so ``L`` must be at least ``4 T_A + 2 T_D``.
 
 .. list-table:: What each reset needs (``clk_pkt`` 0.941 ns, ``clk_odu`` 1.111 ns, ``pclk`` 10 ns)
    :header-rows: 1
    :widths: 14 56 16 14
 
    * - pin
-     - chain
+     - what must settle
      - cycles
      - needs
-   * - ``rst_pkt_n``
-     - ``clk_pkt`` held four cycles
-     - 5 ``T_pkt``
-     - 4.7 ns
-   * -
-     - ``clk_odu`` (FIFO read side) held four cycles
-     - 5 ``T_odu``
-     - 5.6 ns
-   * -
-     - ``pclk`` (the bridge's view) held four cycles
-     - 5 ``T_p``
-     - 50.0 ns
-   * -
-     - FIFO write pointer cleared, then settled in ``clk_odu``
-     - 3 ``T_pkt`` + ``T_odu``
-     - 3.9 ns
-   * -
-     - FIFO read pointer cleared, then settled in ``clk_pkt``
-     - 3 ``T_odu`` + ``T_pkt``
-     - 4.3 ns
-   * -
-     - APB acknowledge cleared, then settled in ``pclk``
-     - 3 ``T_pkt`` + ``T_p``
-     - 12.8 ns
-   * -
-     - APB request dropped by the bridge, then settled in ``clk_pkt``
-     - 3 ``T_p`` + ``T_pkt``
-     - 30.9 ns
    * - ``rst_odu_n``
-     - ``clk_odu`` held four cycles
-     - 5 ``T_odu``
-     - 5.6 ns
+     - FIFO read pointer cleared in ``clk_odu``, seen in ``clk_pkt``
+     - 4 ``T_odu`` + 2 ``T_pkt``
+     - 6.3 ns
    * -
-     - ``clk_pkt`` (FIFO write side) held four cycles
-     - 5 ``T_pkt``
-     - 4.7 ns
+     - FIFO write pointer cleared in ``clk_pkt``, seen in ``clk_odu``
+     - 4 ``T_pkt`` + 2 ``T_odu``
+     - 6.0 ns
+   * - ``rst_pkt_n``
+     - the bridge's request, dropped when the bridge sees the reset, seen in ``clk_pkt``
+       by the register file
+     - 4 ``T_p`` + 2 ``T_pkt``
+     - 41.9 ns
    * -
-     - FIFO write pointer cleared, then settled in ``clk_odu``
-     - 3 ``T_pkt`` + ``T_odu``
-     - 3.9 ns
-   * -
-     - FIFO read pointer cleared, then settled in ``clk_pkt``
-     - 3 ``T_odu`` + ``T_pkt``
-     - 4.3 ns
+     - both FIFO pointers, as for ``rst_odu_n``
+     - 4 ``T_odu`` + 2 ``T_pkt``
+     - 6.3 ns
    * - ``presetn``
-     - ``pclk`` held four cycles
-     - 5 ``T_p``
-     - 50.0 ns
-   * -
-     - request dropped (3 ``T_p``), seen in ``clk_pkt`` and the acknowledge dropped
-       (3 ``T_pkt``), then settled in ``pclk`` (2 ``T_p``), before the slave leaves reset
-     - 4 ``T_p`` + 3 ``T_pkt``
-     - 42.8 ns
+     - the bridge's own reset synchronizer
+     - 2 ``T_p``
+     - 20 ns
 
-So ``rst_pkt_n`` and ``presetn`` need 50 ns, set by four ``pclk`` cycles, and
-``rst_odu_n`` needs 5.6 ns. The minimum lengths in the interface specification, section
-Resets, add one ``pclk`` cycle of margin to the first two and give ``rst_odu_n`` more than
-three times its need. The bench applies the resets at these minimum lengths, alone and together.
+``presetn`` needs no handshake to settle, because the bridge leaves reset waiting for the
+register file's acknowledge to fall before it sends a request. The minimum lengths in the
+interface specification, section Resets, cover these needs with margin, and they also hold
+every domain that a reset reaches in reset for at least four of its own cycles (a pin low
+for ``L`` holds ``D`` in reset for more than ``L - T_D``). The testbench applies the resets
+at these minimum lengths, alone and together.
 
 
 Floorplan
@@ -593,11 +632,11 @@ The core is sized from the first synthesis:
 
     core area = (standard-cell area with scan flops + 14,601 um2) / 0.54
 
-in a rectangle twice as wide as tall. With about 5,500 um2 of cells that gives 37,200 um2,
-about 273 x 136 um. The 14,601 um2 are the 11 macros (section Memories). The macros form
-one row along the south edge, 84 um high, and the logic runs above it in a band about
-52 um high from the west pins to the east pins. So the datapath runs along the macro row
-and enters it from the north rather than crossing it.
+in a rectangle twice as wide as tall. With the plan's estimate of about 5,500 um2 of cells
+that gives 37,200 um2, about 273 x 136 um. The 14,601 um2 are the 11 macros (section
+Memories). The macros form one row along the south edge, 84 um high, and the logic runs
+above it in a band about 52 um high from the west pins to the east pins. So the datapath
+runs along the macro row and enters it from the north rather than crossing it.
 
 .. list-table:: Floorplan from west to east
    :header-rows: 1
@@ -687,31 +726,36 @@ pins, at depth 1, with no contention (the FIFO empty and the scheduler idle).
      - o4
      - macro data into the output register
    * - p4
-     - flow eligible and picked
+     - flow eligible, its class registered
      - o5
      - word on the east pins
    * - p5
-     - descriptor and context read issued
+     - flow picked
      -
      -
    * - p6
+     - descriptor and context read issued
+     -
+     -
+   * - p7
      - context out, payload read issued
      -
      -
-   * - p7, p8
+   * - p8, p9
      - word 0 read, pocket read register
      -
      -
-   * - p9
+   * - p10
      - ODU word 0 and the write pointer into the FIFO
      -
      -
 
-The path uses 9 ``clk_pkt`` cycles and at most 5 ``clk_odu`` cycles (one of them the phase
-between the clocks), 14.024 ns, and leaves 2 ``clk_pkt`` and 1 ``clk_odu`` cycle spare
-(2.993 ns). The spare covers the synchronizer's setup window and a read that loses once to
-a write. It does not cover a pick that waits for another flow, which
-is contention.
+The path uses 10 ``clk_pkt`` cycles, one of the two spare cycles of the plan going to the
+two-cycle pick, and 5 ``clk_odu`` cycles (one of them the phase between the clocks), which
+is 14.965 ns. That leaves 1 ``clk_pkt`` and 1 ``clk_odu`` cycle spare (2.052 ns) for the
+synchronizer's setup window and a read that loses once to a write. It does not cover a
+pick that waits for another flow, which is contention. The bench run ``latency`` of commit
+df50edc measured 14.962 ns.
 
 Throughput
 ~~~~~~~~~~
@@ -889,11 +933,12 @@ RTL's author. It has twelve runs, selected with ``+test=NAME``, which together t
    * - ``backpressure``
      - ``odu_ready`` patterns
    * - ``malformed``
-     - every malformed shape, before and after acceptance (rollback)
+     - every malformed shape, including a gap in ``pkt_tvalid``, before and after
+       acceptance (rollback)
    * - ``mixed_rate``
-     - one fast flow (a packet every 24 ``clk_pkt`` cycles, 45.3 Gb/s) with 47 slow flows
-       at depth 4 receiving a synchronized burst, with nothing lost, and a steady delay at
-       depth 8
+     - the fast flow F of section Scheduler with every other flow but one at depth 4 (42 at
+       44 flows) receiving synchronized bursts, with nothing lost, and then a steady delay
+       at depth 8 on the remaining flow
 
 The sign-off goals are the egress rate and the latency limit of section Budgets.
 
