@@ -24,6 +24,7 @@ module buffer_flush (
 
   // Window bank read
   input  logic [3:0]  bank_writing,
+  input  logic        playout_reading,
   output logic        read_valid,
   output logic [1:0]  read_bank,
   output logic [7:0]  read_address,
@@ -65,7 +66,7 @@ module buffer_flush (
   assign hint_match = hint_valid && hint_flow == flow && mask[hint_slot];
   assign slot = hint_match ? hint_slot : lowest_slot;
 
-  assign read_valid = busy && mask != 16'd0 && !bank_writing[slot[1:0]];
+  assign read_valid = busy && mask != 16'd0 && !bank_writing[slot[1:0]] && !playout_reading;
   assign read_bank = slot[1:0];
   assign read_address = {flow, slot[3:2]};
 

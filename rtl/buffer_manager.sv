@@ -31,6 +31,7 @@ module buffer_manager
   output logic [7:0]             segment_pointer,
   input  logic                   release_valid,
   input  logic [7:0]             release_segment,
+  input  logic                   release_flushed,
   output logic [8:0]             pool_free,
   output logic                   pool_low,
 
@@ -171,6 +172,7 @@ module buffer_manager
   // Pool and flush engine
   //--------------------------------------------------------------------------
 
+  logic       desc_read_now;
   logic       flush_read_valid;
   logic [1:0] flush_read_bank;
   logic [7:0] flush_read_address;
@@ -193,6 +195,7 @@ module buffer_manager
     .hint_flow       (packet_flow),
     .hint_slot       (packet_slot),
     .bank_writing    (window_writing),
+    .playout_reading (desc_read_now),
     .read_valid      (flush_read_valid),
     .read_bank       (flush_read_bank),
     .read_address    (flush_read_address),
@@ -221,18 +224,19 @@ module buffer_manager
   // Window banks
   //--------------------------------------------------------------------------
 
-  // The playout's descriptor read waits while any window write or flush is under way
-  logic       desc_read_now;
+  // A window write goes first, then the playout's descriptor read, then the flush walk. The
+  // playout reads the slot it has just advanced past, and a new packet can take that slot five
+  // cycles after the advance, so its read must never wait for a walk.
   logic       window_read_valid;
   logic [1:0] window_read_bank;
   logic [7:0] window_read_address;
 
-  assign desc_read_accept = !window_write_valid && !flush_busy;
+  assign desc_read_accept = !window_write_valid;
   assign desc_read_now = desc_read_valid && desc_read_accept;
   assign window_read_valid = flush_read_valid || desc_read_now;
-  assign window_read_bank = flush_read_valid ? flush_read_bank : desc_read_slot[1:0];
-  assign window_read_address = flush_read_valid ? flush_read_address
-                                                : {desc_read_flow, desc_read_slot[3:2]};
+  assign window_read_bank = desc_read_now ? desc_read_slot[1:0] : flush_read_bank;
+  assign window_read_address = desc_read_now ? {desc_read_flow, desc_read_slot[3:2]}
+                                             : flush_read_address;
 
   logic [3:0][31:0] window_read_data;
 
@@ -267,7 +271,7 @@ module buffer_manager
       desc_return_valid <= 1'b0;
     end else begin
       window_read_first <= window_read_valid;
-      window_read_playout <= desc_read_now && !flush_read_valid;
+      window_read_playout <= desc_read_now;
       desc_return_valid <= window_read_playout;
     end
     window_read_bank_first <= window_read_bank;
@@ -326,10 +330,30 @@ module buffer_manager
     end
   end
 
+  // Flushed segments, from the walk and from writes that found their slot flushed. The two
+  // can meet in one cycle, and the second count then goes out in the next.
+  logic flushed_owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flushed_owed <= 1'b0;
+    end else begin
+      flushed_owed <= (flush_release_valid && release_flushed)
+                      || (flushed_owed && (flush_release_valid || release_flushed));
+    end
+  end
+
   always_comb begin
     event_pulse = '0;
-    event_pulse[EV_FLUSHED] = flush_release_valid;
+    event_pulse[EV_FLUSHED] = flush_release_valid || release_flushed || flushed_owed;
   end
+
+  flushed_count_kept: assert property (@(posedge clk) disable iff (reset)
+    !(flush_release_valid && release_flushed && flushed_owed));
+
+  // The playout's descriptor read is never refused two cycles in a row
+  desc_read_wait_one: assert property (@(posedge clk) disable iff (reset)
+    desc_read_valid && !desc_read_accept |=> !(desc_read_valid && !desc_read_accept));
 
   // A new descriptor never overwrites one that the flush engine has still to read
   overwrite_after_flush_read: assert property (@(posedge clk) disable iff (reset)

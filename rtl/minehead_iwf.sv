@@ -139,6 +139,7 @@ module minehead_iwf
   logic                   end_valid;
   logic                   end_bad;
   logic                   end_looped;
+  logic                   end_bad_next;
   logic [EVENT_COUNT-1:0] receiver_events;
 
   packet_receiver u_receiver (
@@ -162,6 +163,7 @@ module minehead_iwf
     .end_valid          (end_valid),
     .end_bad            (end_bad),
     .end_looped         (end_looped),
+    .end_bad_next       (end_bad_next),
     .event_pulse        (receiver_events)
   );
 
@@ -199,6 +201,9 @@ module minehead_iwf
   logic                   advance_valid;
   logic [5:0]             advance_flow;
   logic                   advance_lost;
+  logic                   resync_valid;
+  logic [5:0]             resync_flow;
+  logic                   resync_ready;
 
   // Sequence unit to buffer manager
   logic                   segment_available;
@@ -206,6 +211,7 @@ module minehead_iwf
   logic                   segment_take;
   logic                   release_valid;
   logic [7:0]             release_segment;
+  logic                   release_flushed;
   logic                   payload_write;
   logic [7:0]             payload_segment;
   logic                   payload_frame_start;
@@ -244,6 +250,7 @@ module minehead_iwf
     .end_valid            (end_valid),
     .end_bad              (end_bad),
     .end_looped           (end_looped),
+    .end_bad_next         (end_bad_next),
     .label_hit            (label_hit),
     .label_enabled_match  (label_enabled_match),
     .label_disabled_match (label_disabled_match),
@@ -261,11 +268,15 @@ module minehead_iwf
     .advance_valid        (advance_valid),
     .advance_flow         (advance_flow),
     .advance_lost         (advance_lost),
+    .resync_valid         (resync_valid),
+    .resync_flow          (resync_flow),
+    .resync_ready         (resync_ready),
     .segment_available    (segment_available),
     .segment_pointer      (segment_pointer),
     .segment_take         (segment_take),
     .release_valid        (release_valid),
     .release_segment      (release_segment),
+    .release_flushed      (release_flushed),
     .payload_write        (payload_write),
     .payload_segment      (payload_segment),
     .payload_frame_start  (payload_frame_start),
@@ -326,6 +337,7 @@ module minehead_iwf
     .segment_pointer      (segment_pointer),
     .release_valid        (release_valid),
     .release_segment      (release_segment),
+    .release_flushed      (release_flushed),
     .pool_free            (pool_free),
     .pool_low             (pool_low),
     .flush_start          (flush_start),
@@ -399,6 +411,9 @@ module minehead_iwf
     .advance_valid        (advance_valid),
     .advance_flow         (advance_flow),
     .advance_lost         (advance_lost),
+    .resync_valid         (resync_valid),
+    .resync_flow          (resync_flow),
+    .resync_ready         (resync_ready),
     .flow_depth           (flow_depth),
     .context_read_valid   (context_read_valid),
     .context_read_flow    (context_read_flow),

@@ -1,9 +1,9 @@
 // Packet receiver
 // Every word of the west stream is registered at the edge, and the header fields and payload words
 // are decoded from that register. A word counter checks the shape: a header, then payload words 1 to
-// 4 with pkt_tlast on word 4 only and every pkt_tkeep bit set. The end of each packet is reported one
-// cycle after its last word, or after word 4 when that word has no pkt_tlast, in which case the
-// receiver then ignores words up to the next pkt_tlast.
+// 4 with pkt_tlast on word 4 only, every pkt_tkeep bit set and no gap in pkt_tvalid. The end of each
+// packet is reported one cycle after its last word, or after word 4 when that word has no pkt_tlast,
+// in which case the receiver then ignores words up to the next pkt_tlast.
 module packet_receiver
   import minehead_pkg::*;
 (
@@ -35,6 +35,7 @@ module packet_receiver
   output logic                   end_valid,
   output logic                   end_bad,
   output logic                   end_looped,
+  output logic                   end_bad_next,
 
   output logic [EVENT_COUNT-1:0] event_pulse
 );
@@ -132,10 +133,14 @@ module packet_receiver
           end
         end
       endcase
+    end else if (state == EXPECT_PAYLOAD) begin
+      packet_bad <= 1'b1;
     end
   end
 
-  // End report
+  // End report, and a malformed end of a looped packet one cycle ahead
+  assign end_bad_next = is_payload && packet_looped && ends_now && ends_bad;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       end_valid <= 1'b0;

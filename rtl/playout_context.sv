@@ -2,9 +2,10 @@
 // The context macro holds one entry per flow: frame position, multiframe count, aligned flag and
 // the lost, AIS and played counters. A committed segment reads its flow's entry, waits for the
 // descriptor when the base was played, works out the segment's frame markers and the next
-// entry, and writes the entry back, so updates are strictly one at a time. The register file's
-// counter reads and entry clears use the macro only between updates, and after reset we clear
-// all 64 entries before context_ready rises.
+// entry, and writes the entry back, so updates are strictly one at a time. A resynchronized
+// flow's entry loses its alignment in a read-modify-write before any further update. The
+// register file's counter reads and entry clears use the macro only between updates, and after
+// reset we clear all 64 entries before context_ready rises.
 module playout_context
   import minehead_pkg::*;
 (
@@ -52,7 +53,12 @@ module playout_context
   output logic [31:0]       context_played,
   input  logic              context_clear_valid,
   input  logic [5:0]        context_clear_flow,
-  output logic              context_clear_done
+  output logic              context_clear_done,
+
+  // Resynchronized flow
+  input  logic              resync_valid,
+  input  logic [5:0]        resync_flow,
+  output logic              resync_ready
 );
 
   typedef enum logic [2:0] {
@@ -61,7 +67,8 @@ module playout_context
     FETCH,
     JOIN,
     STORE,
-    COUNT
+    COUNT,
+    REALIGN
   } state_t;
 
   state_t state;
@@ -80,6 +87,9 @@ module playout_context
   logic [31:0] ais_count;
   logic [31:0] played_count;
 
+  logic realign_pending;
+  logic [5:0] realign_flow;
+  logic realign_serve;
   logic clear_serve;
   logic read_serve;
   logic macro_enable;
@@ -102,11 +112,32 @@ module playout_context
   logic [13:0] tail_offset;
   logic join_ready;
 
-  // Register file service, between updates only
-  assign clear_serve = (state == IDLE) & context_clear_valid & ~context_clear_done;
-  assign read_serve = (state == IDLE) & context_read_valid & ~context_read_done & ~clear_serve;
-  assign register_access = clear_serve | read_serve;
+  // Realignment first, then the register file, between updates only
+  assign realign_serve = (state == IDLE) & realign_pending;
+  assign clear_serve = (state == IDLE) & ~realign_pending & context_clear_valid & ~context_clear_done;
+  assign read_serve = (state == IDLE) & ~realign_pending & context_read_valid & ~context_read_done
+                      & ~clear_serve;
+  assign register_access = realign_serve | clear_serve | read_serve;
   assign idle = (state == IDLE);
+  assign resync_ready = ~realign_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      realign_pending <= 1'b0;
+    end
+    else if (resync_valid) begin
+      realign_pending <= 1'b1;
+    end
+    else if (realign_serve) begin
+      realign_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resync_valid) begin
+      realign_flow <= resync_flow;
+    end
+  end
 
   // Macro port. The pick's entry is read ahead of the commit, so the enable never waits for
   // the commit check.
@@ -128,7 +159,11 @@ module playout_context
         macro_address = update_flow;
       end
       IDLE: begin
-        if (clear_serve) begin
+        if (realign_serve) begin
+          macro_enable = 1'b1;
+          macro_address = realign_flow;
+        end
+        else if (clear_serve) begin
           macro_enable = 1'b1;
           macro_write = 1'b1;
           macro_address = context_clear_flow;
@@ -210,7 +245,10 @@ module playout_context
           end
         end
         IDLE: begin
-          if (read_serve) begin
+          if (realign_serve) begin
+            state <= REALIGN;
+          end
+          else if (read_serve) begin
             state <= COUNT;
           end
           else if (commit) begin
@@ -232,6 +270,9 @@ module playout_context
         COUNT: begin
           state <= IDLE;
           context_read_done <= 1'b1;
+        end
+        REALIGN: begin
+          state <= STORE;
         end
         default: begin
           state <= IDLE;
@@ -258,6 +299,9 @@ module playout_context
       update_flow <= pick_flow;
       update_lost <= commit_lost;
     end
+    else if (realign_serve) begin
+      update_flow <= realign_flow;
+    end
     if (desc_return_valid) begin
       descriptor <= desc_return_data;
     end
@@ -265,10 +309,10 @@ module playout_context
 
   // Entry registers
   always_ff @(posedge clk) begin
-    if ((state == FETCH) || (state == COUNT)) begin
-      position <= macro_read_data[13:0];
+    if ((state == FETCH) || (state == COUNT) || (state == REALIGN)) begin
+      position <= (state == REALIGN) ? 14'd0 : macro_read_data[13:0];
       multiframe <= macro_read_data[21:14];
-      aligned <= macro_read_data[22];
+      aligned <= (state != REALIGN) & macro_read_data[22];
       lost_count <= macro_read_data[63:32];
       ais_count <= macro_read_data[95:64];
       played_count <= macro_read_data[127:96];
@@ -288,6 +332,10 @@ module playout_context
       end
     end
   end
+
+  // One resynchronization at a time: the sequence unit waits for resync_ready
+  one_realign: assert property (@(posedge clk) disable iff (reset)
+    resync_valid |-> ~realign_pending);
 
   assign context_lost = lost_count;
   assign context_ais = ais_count;

@@ -165,8 +165,8 @@ module playout_scheduler
   end
 
   // Check in the commit cycle. Only the base bits are checked again, which keeps this path
-  // short. The release and loss rules come from the pick and can only have turned false
-  // through a rollback of the highest slot, which then makes a loss two cycles early at worst.
+  // short. The release and loss rules come from the pick, and only a rollback can turn them
+  // false, so the sequence unit holds the flow in the loop around every rollback.
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
       base_holds[flow] = flow_started[flow] & ~flow_in_loop[flow] & (~flow_base_accepted[flow] | flow_base_ready[flow]);

@@ -23,6 +23,9 @@ module playout_unit
   output logic                  advance_valid,
   output logic [5:0]            advance_flow,
   output logic                  advance_lost,
+  input  logic                  resync_valid,
+  input  logic [5:0]            resync_flow,
+  output logic                  resync_ready,
 
   // Register file
   input  logic [FLOWS-1:0][3:0] flow_depth,
@@ -238,7 +241,10 @@ module playout_unit
     .context_played      (context_played),
     .context_clear_valid (context_clear_valid),
     .context_clear_flow  (context_clear_flow),
-    .context_clear_done  (context_clear_done)
+    .context_clear_done  (context_clear_done),
+    .resync_valid        (resync_valid),
+    .resync_flow         (resync_flow),
+    .resync_ready        (resync_ready)
   );
 
   // Descriptor request, held until accepted

@@ -1,8 +1,7 @@
 // Window state of one flow
 // The sequence unit computes every new value centrally and this module only loads it. In one cycle
 // a flow sees at most one central write (decision, rollback, flush or reset) and one advance from
-// the playout; the two touch different slots, and a rollback that meets an advance takes the
-// central value less one. Each group of registers has its own clock gate.
+// the playout, and the two touch different slots. Each group of registers has its own clock gate.
 module sequence_flow (
   input  logic        clk,
   input  logic        reset,
@@ -25,7 +24,6 @@ module sequence_flow (
   input  logic [2:0]  write_count_value,
   input  logic        write_span,
   input  logic [4:0]  write_span_value,
-  input  logic [4:0]  write_span_less,
   input  logic        write_catchup,
   input  logic        write_catchup_value,
   input  logic        write_started,
@@ -145,7 +143,7 @@ module sequence_flow (
       end
       accepted_next = (accepted_next | write_accepted_set) & ~write_accepted_clear;
       if (write_span) begin
-        span_next = advance ? write_span_less : write_span_value;
+        span_next = write_span_value;
       end
       if (write_catchup) begin
         catchup_next = write_catchup_value;

@@ -26,6 +26,7 @@ module sequence_unit
   input  logic                   end_valid,
   input  logic                   end_bad,
   input  logic                   end_looped,
+  input  logic                   end_bad_next,
 
   // Label table
   input  logic [FLOWS-1:0]       label_hit,
@@ -49,6 +50,9 @@ module sequence_unit
   input  logic                   advance_valid,
   input  logic [5:0]             advance_flow,
   input  logic                   advance_lost,
+  output logic                   resync_valid,
+  output logic [5:0]             resync_flow,
+  input  logic                   resync_ready,
 
   // Buffer manager: pool
   input  logic                   segment_available,
@@ -56,6 +60,7 @@ module sequence_unit
   output logic                   segment_take,
   output logic                   release_valid,
   output logic [7:0]             release_segment,
+  output logic                   release_flushed,
 
   // Buffer manager: packet writes
   output logic                   payload_write,
@@ -113,7 +118,8 @@ module sequence_unit
   logic             loop2_packet;
   logic             loop2_op;
 
-  // Flush requests enter the loop when no packet is in it and the engine is idle
+  // Flush requests enter the loop when no packet is in it and the engine is idle. A header that
+  // arrives behind a request would meet it in the loop, so the request is dropped and tried again.
   logic [FLOWS-1:0] op_candidates;
   logic [FLOWS-1:0] op_below;
   logic [FLOWS-1:0] op_vector;
@@ -266,7 +272,7 @@ module sequence_unit
       decision_vector <= '0;
     end else begin
       loop2_packet <= loop1_packet;
-      loop2_op <= loop1_op;
+      loop2_op <= loop1_op && !header_valid;
       decision_vector <= select;
     end
     decision_flow <= select_flow;
@@ -313,7 +319,7 @@ module sequence_unit
   assign resource = decision_segment_valid && !decision_early_bad;
   assign first = !decision_started;
   assign far = !first && !decision_window && (late_half ? !late_within : !ahead_within);
-  assign resync = far && decision_count == 3'd7 && !flush_busy;
+  assign resync = far && decision_count == 3'd7 && !flush_busy && resync_ready;
   assign target_distance = decision_sequence - decision_target;
   assign target_move = !decision_catchup || (target_distance != 16'd0 && !target_distance[15]);
   assign offset_span = {1'b0, decision_distance[3:0]} + 5'd1;
@@ -351,13 +357,11 @@ module sequence_unit
   logic        packet_frame_start;
   logic [6:0]  packet_offset;
   logic [4:0]  rollback_span;
-  logic [4:0]  rollback_span_less;
 
   assign end_now = end_valid && end_looped;
   assign rollback_now = end_now && end_bad && packet_accepted && !packet_cancel;
   assign descriptor_now = end_now && !end_bad && packet_accepted && !packet_cancel;
   assign rollback_span = packet_span > 5'(packet_advances) ? packet_span - 5'(packet_advances) : 5'd0;
-  assign rollback_span_less = rollback_span != 5'd0 ? rollback_span - 5'd1 : 5'd0;
 
   // A flush that would meet a rollback or ready write is dropped and tried again later
   logic op_commit;
@@ -376,7 +380,6 @@ module sequence_unit
   logic [2:0]       write_count_value;
   logic             write_span;
   logic [4:0]       write_span_value;
-  logic [4:0]       write_span_less;
   logic             write_catchup;
   logic             write_catchup_value;
   logic             write_started;
@@ -400,7 +403,6 @@ module sequence_unit
     write_count_value = 3'd0;
     write_span = 1'b0;
     write_span_value = 5'd0;
-    write_span_less = 5'd0;
     write_catchup = 1'b0;
     write_catchup_value = 1'b0;
     write_started = 1'b0;
@@ -470,7 +472,6 @@ module sequence_unit
       write_accepted_clear = packet_slot_vector;
       write_span = 1'b1;
       write_span_value = rollback_span;
-      write_span_less = rollback_span_less;
       write_last = 1'b1;
       write_last_value = packet_last;
       write_started = packet_first;
@@ -532,11 +533,20 @@ module sequence_unit
   assign unready_vector_next = loop1_packet ? select : packet_vector;
   assign unready_slot_next = loop1_packet ? loop1_sequence[3:0] : packet_slot;
 
+  // A rollback lowers the span, and a pick is two cycles old at its commit. We hold the flow in
+  // the loop from the cycle before the rollback to two cycles after it, so that no pick made
+  // against the raised span releases or loses a base.
+  logic rollback_recent;
+  logic rollback_near;
+
+  assign rollback_near = (end_bad_next && packet_accepted) || rollback_now || rollback_recent;
+
   // Flows
   logic [FLOWS-1:0] in_loop_next;
   logic [FLOWS-1:0] flush_done_vector;
 
-  assign in_loop_next = select_next | (select & {FLOWS{loop1_packet || loop1_op}});
+  assign in_loop_next = select_next | (select & {FLOWS{loop1_packet || loop1_op}})
+                        | (packet_vector & {FLOWS{rollback_near}});
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
@@ -563,7 +573,6 @@ module sequence_unit
       .write_count_value   (write_count_value),
       .write_span          (write_span),
       .write_span_value    (write_span_value),
-      .write_span_less     (write_span_less),
       .write_catchup       (write_catchup),
       .write_catchup_value (write_catchup_value),
       .write_started       (write_started),
@@ -627,6 +636,7 @@ module sequence_unit
       packet_cancel <= 1'b0;
       packet_write <= 1'b0;
       ready_pending <= 1'b0;
+      rollback_recent <= 1'b0;
       packet_vector <= '0;
     end else begin
       // Loop cycle 1 of a packet starts its context
@@ -647,6 +657,7 @@ module sequence_unit
       end
 
       ready_pending <= descriptor_now;
+      rollback_recent <= rollback_now;
     end
   end
 
@@ -665,14 +676,17 @@ module sequence_unit
 
     if (loop2_packet) begin
       packet_first <= first;
+      if (decision_packet && resync) begin
+        packet_span <= 5'd0;
+      end
       packet_advances <= 4'd0;
       packet_outcome_accepted <= accept;
       packet_outcome_duplicate <= decision_packet && decision_started && decision_window
                                   && decision_taken;
       packet_outcome_late <= decision_packet && decision_started && !decision_window && late_half
-                             && !far;
-      packet_outcome_ahead <= decision_packet && decision_started && !decision_window
-                              && (!late_half || far) && !resync;
+                             && !resync;
+      packet_outcome_ahead <= decision_packet && decision_started && !decision_window && !late_half
+                              && !resync;
       packet_outcome_pool <= decision_packet && (first || resync || (decision_window && !decision_taken))
                              && !decision_segment_valid;
       packet_outcome_unknown <= loop2_packet && decision_unknown;
@@ -690,8 +704,10 @@ module sequence_unit
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid <= 1'b0;
+      release_flushed <= 1'b0;
     end else begin
       release_valid <= packet_release || (ready_pending && packet_cancel);
+      release_flushed <= (packet_release || ready_pending) && packet_cancel;
     end
     release_segment <= packet_segment;
   end
@@ -712,6 +728,16 @@ module sequence_unit
     descriptor_data.payload_invalid = packet_invalid;
     descriptor_data.frame_start = packet_frame_start;
     descriptor_data.offset = packet_offset;
+  end
+
+  // Resynchronization, for the playout's realignment
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resync_valid <= 1'b0;
+    end else begin
+      resync_valid <= decision_packet && resync;
+    end
+    resync_flow <= decision_flow;
   end
 
   // Flush engine start
@@ -767,6 +793,10 @@ module sequence_unit
   // The ready point finds its slot accepted
   ready_on_accepted: assert property (@(posedge clk) disable iff (reset)
     ready_now |-> |(packet_vector & select_flow_accepted(packet_slot)));
+
+  // A rollback never meets an advance of its flow, so it writes its span as it is
+  rollback_without_advance: assert property (@(posedge clk) disable iff (reset)
+    rollback_now |-> !packet_advance);
 
   take_when_available: assert property (@(posedge clk) disable iff (reset)
     segment_take |-> decision_segment_valid);
