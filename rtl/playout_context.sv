@@ -215,7 +215,7 @@ module playout_context
   assign frame_tail = (position_now >= 14'(FRAME_BYTES - 6));
   assign frame_mfas = (pointer_valid & descriptor_now.mfas_valid) ? descriptor_now.mfas : multiframe;
   assign position_next = frame_here ? position_now + 14'(FRAME_BYTES - 128) : position_now - 14'd128;
-  assign multiframe_next = frame_here ? frame_mfas + 8'd1 : multiframe;
+  assign multiframe_next = (aligned_next & frame_here) ? frame_mfas + 8'd1 : multiframe;
   assign tail_offset = position_now - 14'(FRAME_BYTES);
   assign join_ready = update_lost | have_descriptor | desc_return_valid;
   assign join_now = (state == JOIN) & join_ready;
