@@ -2,7 +2,7 @@
 module minehead_iwf
   import minehead_pkg::*;
 #(
-  parameter int FLOWS = 64
+  parameter int FLOWS = 44
 ) (
   // West edge
   input  logic         clk_pkt,
