@@ -1,0 +1,71 @@
+# Simulator checks of the routed scan chains and of the RTL's resets, also run alone (make -f tools/sim.mk)
+
+SIMULATOR ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 300
+FLOW_DIR ?= build/flow
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --timescale 1ns/1ps
+
+.PHONY: scan-shift xcheck
+
+# Scan shift
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_RECORD ?= $(FLOW_DIR)/3_1_scan.log
+
+# The kit models only its RVT cells. Without timing every threshold voltage has the same function, so
+# the netlist's LVT and SLVT cells are renamed to their RVT twins in a copy.
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no routed netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_RECORD) || { echo "scan-shift: no record of the chains $(SCAN_RECORD)"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
+	grep '^scan: chain' $(SCAN_RECORD) | awk '{ sub(",", "", $$3); printf "+chain_length_%d=%d\n", $$3, $$4 }' \
+	  > $(SCAN_DIR)/chain_lengths.txt
+	@test $$(wc -l < $(SCAN_DIR)/chain_lengths.txt) -eq 16 || \
+	  { echo "scan-shift: $(SCAN_RECORD) records $$(wc -l < $(SCAN_DIR)/chain_lengths.txt) chains, not 16"; exit 1; }
+	$(SIM_RUN) -f tests/scan_shift.f $(SCAN_DIR)/netlist.v --top scan_shift_tb -nospecify --seed $(SIM_SEED) \
+	  $$(cat $(SCAN_DIR)/chain_lengths.txt) > $(SCAN_DIR)/scan_shift.log 2>&1 || \
+	  { status=$$?; grep -v '^warning: ce_in' $(SCAN_DIR)/scan_shift.log | tail -n 40; \
+	    echo "scan-shift: the simulator ended with $$status"; exit 1; }
+	@sed -n '/^chain  recorded/,$$p' $(SCAN_DIR)/scan_shift.log
+	@grep -q '^scan shift: 16 passed, 0 failed' $(SCAN_DIR)/scan_shift.log || \
+	  { echo "scan-shift: no passing result in $(SCAN_DIR)/scan_shift.log"; exit 1; }
+
+# Resets from X
+XCHECK_DIR ?= build/xcheck
+XCHECK_RTL_DIR ?= rtl
+XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
+XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
+
+# Each seed starts the clocks at other phases. The RTL's clock gate is named for the LVT cell, so a
+# one-line wrapper maps it to the kit's RVT model. The kit's RAM models OR each write into the old
+# word, so a word written over unknown contents stays partly unknown. The two used as they come get a
+# run-time copy that writes plainly, as the sign-off command corrects them too.
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	  '  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));' 'endmodule' \
+	  > $(XCHECK_DIR)/cell_names.v
+	for ram in fakeram7_256x256 fakeram7_256x32; do \
+	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(KIT_VERILOG)/$$ram.v \
+	    > $(XCHECK_DIR)/$$ram.v && grep -q 'mem\[addr_in\] <= wd_in;' $(XCHECK_DIR)/$$ram.v || exit 1; \
+	done
+	status=0; \
+	for seed in $(XCHECK_SEEDS); do \
+	  log=$(XCHECK_DIR)/reset_xcheck_$$seed.log; \
+	  $(SIM_RUN) -f tests/reset_xcheck.f -v $(XCHECK_DIR)/fakeram7_256x256.v -v $(XCHECK_DIR)/fakeram7_256x32.v \
+	    $(XCHECK_DIR)/cell_names.v $(XCHECK_RTL) --top reset_xcheck_tb --seed $$seed > $$log 2>&1 || \
+	    { code=$$?; grep -v '^warning: ce_in' $$log | tail -n 40; \
+	      echo "xcheck: seed $$seed, the simulator ended with $$code"; status=1; continue; }; \
+	  grep -q '^reset xcheck: 10 passed, 0 failed' $$log || \
+	    { echo "xcheck: seed $$seed, no passing result in $$log"; status=1; }; \
+	  echo "seed $$seed: $$(grep '^reset xcheck:' $$log)"; \
+	done; \
+	exit $$status
