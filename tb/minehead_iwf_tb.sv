@@ -329,8 +329,10 @@ class minehead_bench;
     end
   endtask
 
-  // APB master
+  // APB master. apb_hold keeps psel high at the end of an access, so the next one follows back to back.
   bit apb_abort;
+  bit apb_hold;
+  bit apb_chained;
 
   // Drive after the rising edge, sample 1 ns before the next one
   task apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -339,8 +341,11 @@ class minehead_bench;
     aborted = 0;
     error = 0;
     read_data = '0;
-    @(posedge pins.pclk);
-    #1;
+    if (!apb_chained) begin
+      @(posedge pins.pclk);
+      #1;
+    end
+    apb_chained = 0;
     pins.apb_psel = 1'b1;
     pins.apb_penable = 1'b0;
     pins.apb_pwrite = write;
@@ -368,8 +373,14 @@ class minehead_bench;
         bench_error($sformatf("apb_pslverr unknown at the end of an access to %03h", address));
     end
     #2;
-    pins.apb_psel = 1'b0;
-    pins.apb_penable = 1'b0;
+    if (apb_hold && !aborted) begin
+      apb_hold = 0;
+      apb_chained = 1;
+    end else begin
+      apb_hold = 0;
+      pins.apb_psel = 1'b0;
+      pins.apb_penable = 1'b0;
+    end
   endtask
 
   task reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
@@ -500,16 +511,26 @@ class minehead_bench;
   endtask
 
   // End of run checks
+
+  // FLOW_STATUS of a quiet flow: base, span, started (base set), catch-up, flushing, reserved bits 0
+  task check_flow_status(input int f);
+    logic [31:0] data;
+    logic [31:0] expected;
+    flow_model m;
+    m = model.flows[f];
+    expected = {5'd0, 1'b0, m.catchup, m.has_base, 3'd0, 5'(m.span()), 16'(m.base)};
+    reg_read(ADDRESS_FLOW_STATUS + 12'(4 * f), data);
+    if (data !== expected)
+      bench_error($sformatf("flow %0d status %08h (base %0d span %0d started %0b catch-up %0b flushing %0b), expected %08h",
+                            f, data, data[15:0], data[20:16], data[24], data[25], data[26], expected));
+  endtask
+
   task check_flow_registers(input int f);
     logic [31:0] data;
     flow_model m;
     m = model.flows[f];
-    if (m.exact && m.has_base) begin
-      reg_read(ADDRESS_FLOW_STATUS + 12'(4 * f), data);
-      if (data[15:0] !== 16'(m.base) || int'(data[20:16]) != m.span())
-        bench_error($sformatf("flow %0d status: base %0d span %0d, expected base %0d span %0d", f, data[15:0],
-                              data[20:16], 16'(m.base), m.span()));
-    end
+    if (m.exact && m.has_base)
+      check_flow_status(f);
     reg_read(ADDRESS_PLAYED + 12'(4 * f), data);
     if (m.exact ? (data != m.predicted_played) : (model.egress_resets == 0 && data != m.observed))
       bench_error($sformatf("flow %0d played counter %0d, expected %0d", f, data,
@@ -664,6 +685,49 @@ class minehead_bench;
     finish_checks();
   endtask
 
+  // Two-word malformed packets of an unknown label, a header every other cycle, while stream_on is set
+  bit stream_on;
+
+  task short_packet_stream();
+    int number;
+    number = 0;
+    while (stream_on) begin
+      if (source.beats.size() < 8)
+        queue_labelled(20'hABCDE, 63, number++, 0, 0, 0, SHAPE_LAST1);
+      @(negedge pins.clk_pkt);
+    end
+  endtask
+
+  // A flush ends once: after a disable, FLOW_STATUS may show flushing and then not, never the reverse.
+  // The disable lands while the header stream keeps the sequence loop busy, so the flush may wait.
+  task flush_behind_stream();
+    logic [31:0] data;
+    int ended_at;
+    flow_enable(3, 4);
+    for (int i = 0; i < 3; i++)
+      queue_next(3, 4);
+    wait_drained();
+    stream_on = 1;
+    fork
+      short_packet_stream();
+    join_none
+    cycles(20);
+    flow_disable(3);
+    ended_at = -1;
+    for (int i = 0; i < 10; i++) begin
+      reg_read(ADDRESS_FLOW_STATUS + 12'd12, data);
+      if (!data[26] && ended_at < 0)
+        ended_at = i;
+      else if (data[26] && ended_at >= 0)
+        bench_error($sformatf("flow 3 shows flushing again at read %0d, after it ended at read %0d", i, ended_at));
+    end
+    stream_on = 0;
+    wait_tx_empty();
+    cycles(250);
+    reg_expect(ADDRESS_FLOW_STATUS + 12'd12, 32'h0, 32'h0400_0000, "flush over after the stream");
+    reg_expect(ADDRESS_STATUS, 32'(SEGMENT_COUNT - model.held_total()), 32'h1FF, "pool after the flush");
+  endtask
+
   // reorder: swapped pairs with the playout held off by a full FIFO, a disable during a write, back-to-back packets
   task run_reorder();
     logic [31:0] data;
@@ -758,6 +822,8 @@ class minehead_bench;
         bench_error($sformatf("disable at step %0d: %0d segments free, expected %0d", step, data[8:0],
                               SEGMENT_COUNT - model.held_total()));
     end
+
+    flush_behind_stream();
 
     // Back-to-back packets of one flow at the minimum header spacing
     b = next_number[4];
@@ -1096,6 +1162,56 @@ class minehead_bench;
       queue_packet(4, 65536 + i, 10);
     wait_drained();
     finish_checks();
+    every_flow_restart();
+    finish_checks();
+  endtask
+
+  // Eight far jumps to `start` on each listed flow; their last packets are 40 cycles apart, so that
+  // no resynchronization finds the flush engine busy with the one before
+  task restart_flows(input int first_flow, input int flow_total, input int start[FLOW_LIMIT]);
+    for (int f = first_flow; f < flow_total; f++)
+      for (int i = 7; i >= 0; i--)
+        queue_packet(f, (start[f] - i) & 16'hFFFF, 0);
+    wait_drained();
+  endtask
+
+  // Every flow restarts and catches up twice, to targets y and ~y, with FLOW_STATUS read after each
+  // step. With y = 2 mod 4 the bases read (y - 16, y + 1, ~y - 16, ~y + 1) hold every bit at 0 and 1.
+  task every_flow_restart();
+    int y[FLOW_LIMIT];
+    int start[FLOW_LIMIT];
+    detect_flows();
+    for (int f = 0; f < flows_present; f++) begin
+      flow_enable(f, 2);
+      y[f] = ((4096 + 9371 * f) % 24576 + 4096 + ((f % 2) ? 32768 : 0)) & 16'hFFFC | 2;
+    end
+
+    // First packets far from y, then the window restarts at y - 16 and catches up to y
+    for (int f = 0; f < flows_present; f++)
+      queue_packet(f, (y[f] + 16384) & 16'hFFFF, 0);
+    wait_drained();
+    for (int f = 0; f < flows_present; f++)
+      start[f] = y[f] - 16;
+    restart_flows(0, flows_present, start);
+    for (int f = 0; f < flows_present; f++)
+      check_flow_status(f);
+    for (int f = 0; f < flows_present; f++)
+      queue_packet(f, y[f], 0);
+    wait_drained();
+    for (int f = 0; f < flows_present; f++)
+      check_flow_status(f);
+
+    // The same with every bit of the target inverted
+    for (int f = 0; f < flows_present; f++)
+      start[f] = (~y[f] - 16) & 16'hFFFF;
+    restart_flows(0, flows_present, start);
+    for (int f = 0; f < flows_present; f++)
+      check_flow_status(f);
+    for (int f = 0; f < flows_present; f++)
+      queue_packet(f, ~y[f] & 16'hFFFF, 0);
+    wait_drained();
+    for (int f = 0; f < flows_present; f++)
+      check_flow_status(f);
   endtask
 
   // Resets
@@ -1289,7 +1405,10 @@ class minehead_bench;
     logic [31:0] data;
     bit error;
     bit aborted;
+    int flow_total;
     start_run(1);
+    detect_flows();
+    flow_total = flows_present;
     flows_present = FLOW_LIMIT;
     enable_four();
     for (int f = 0; f < 4; f++)
@@ -1317,6 +1436,10 @@ class minehead_bench;
       #($urandom_range(1000) / 1000.0);
       pulse_reset(1, 1, 1);
       recover_after_all();
+
+      // The window state is back at its reset value, also for a flow that was being advanced
+      for (int f = 1; f < ((trial == 3) ? flow_total : 4); f++)
+        reg_expect(ADDRESS_FLOW_STATUS + 12'(4 * f), 32'h0, '1, $sformatf("flow %0d status after the resets", f));
     end
 
     // At each cycle of a segment transfer between the clocks
@@ -1349,11 +1472,91 @@ class minehead_bench;
     finish_checks();
   endtask
 
+  // With scan_mode high and scan_en low every tree runs on scan_clk, the APB slave included, so with
+  // scan_clk running like pclk the registers must still answer. scan_mode is static, so it moves only
+  // while every reset is held.
+  task scan_clock_access();
+    pins.rst_pkt_n = 1'b0;
+    pins.rst_odu_n = 1'b0;
+    pins.presetn = 1'b0;
+    #20;
+    pins.scan_mode = 1'b1;
+    #200;
+    pins.rst_pkt_n = 1'b1;
+    pins.rst_odu_n = 1'b1;
+    pins.presetn = 1'b1;
+    reg_expect(ADDRESS_ID, ID_VALUE, '1, "identification in test mode");
+    reg_write(ADDRESS_BOUND, 32'h0000_5A3C);
+    reg_expect(ADDRESS_BOUND, 32'h0000_5A3C, '1, "bound written in test mode");
+    reg_expect(ADDRESS_STATUS, 32'd256, '1, "status in test mode");
+    reg_write(ADDRESS_ID, 32'h0, 1);
+    pins.rst_pkt_n = 1'b0;
+    pins.rst_odu_n = 1'b0;
+    pins.presetn = 1'b0;
+    #200;
+    pins.scan_mode = 1'b0;
+    #20;
+  endtask
+
+  // Enable rules on every flow: a refused enable and a disable both keep the label and depth, and a
+  // disable of a disabled flow changes nothing
+  task every_flow_config();
+    logic [19:0] label;
+    int depth;
+    for (int f = 0; f < flows_present; f++)
+      flow_enable(f, 1 + f % 5);
+    reg_expect(ADDRESS_STATUS, 32'(model.depth_sum()) << 16, 32'h00FF_0000, "depth sum with every flow enabled");
+    for (int f = 0; f < flows_present; f++)
+      reg_write(ADDRESS_CONFIG + 12'(4 * f), {1'b1, 3'b000, 4'(1 + (f + 2) % 15), 4'b0000, flow_label(f) ^ 20'h5A5A5}, 1);
+    for (int f = 0; f < flows_present; f++) begin
+      label = model.flows[f].label;
+      depth = model.flows[f].depth;
+      reg_write(ADDRESS_CONFIG + 12'(4 * f), {1'b0, 3'b000, 4'(15 - f % 5), 4'b0000, ~label});
+      model.disable_flow(f);
+      if (f % 4 == 0)
+        reg_write(ADDRESS_CONFIG + 12'(4 * f), {1'b0, 3'b111, 4'(f % 16), 4'b1111, 20'(f)});
+      reg_expect(ADDRESS_CONFIG + 12'(4 * f), {1'b0, 3'b000, 4'(depth), 4'b0000, label}, '1,
+                 "refused enable and disable keep label and depth");
+    end
+    reg_expect(ADDRESS_STATUS, 32'd0, 32'h00FF_0000, "depth sum with every flow disabled");
+  endtask
+
+  // Writes and reads back to back, with psel held high between them, and bus noise while psel is low
+  task back_to_back_access();
+    logic [31:0] data[6];
+    bit error[6];
+    bit aborted;
+    apb_hold = 1;
+    apb_access(1'b1, ADDRESS_BOUND, 32'h0000_1357, data[0], error[0], aborted);
+    apb_hold = 1;
+    apb_access(1'b0, ADDRESS_BOUND, '0, data[1], error[1], aborted);
+    apb_hold = 1;
+    apb_access(1'b1, ADDRESS_BOUND, 32'hFFFF_2468, data[2], error[2], aborted);
+    apb_hold = 1;
+    apb_access(1'b1, ADDRESS_ID, 32'h0000_0001, data[3], error[3], aborted);
+    apb_hold = 1;
+    apb_access(1'b0, ADDRESS_BOUND, '0, data[4], error[4], aborted);
+    apb_access(1'b0, ADDRESS_ID, '0, data[5], error[5], aborted);
+    if (error[0] || error[1] || error[2] || !error[3] || error[4] || error[5])
+      bench_error($sformatf("back-to-back accesses ended with pslverr %0b%0b%0b%0b%0b%0b, expected 000100", error[0],
+                            error[1], error[2], error[3], error[4], error[5]));
+    if (data[1] !== 32'h0000_1357 || data[3] !== 32'h0 || data[4] !== 32'h0000_2468 || data[5] !== ID_VALUE)
+      bench_error($sformatf("back-to-back reads %08h %08h %08h %08h, expected 00001357 00000000 00002468 %08h",
+                            data[1], data[3], data[4], data[5], ID_VALUE));
+    pins.apb_pwrite = 1'b1;
+    pins.apb_paddr = ADDRESS_BOUND;
+    pins.apb_pwdata = 32'h0000_0BAD;
+    #30;
+    reg_expect(ADDRESS_BOUND, 32'h0000_2468, '1, "bound after bus noise with psel low");
+    reg_write(ADDRESS_BOUND, 32'd1024);
+  endtask
+
   // apb: register map, refusals, a label write against a lookup, counters
   task run_apb();
     logic [31:0] data;
     logic [11:0] unmapped[$];
     int first_played;
+    scan_clock_access();
     start_run();
     reg_expect(ADDRESS_BOUND, 32'd1024, '1, "bound after reset");
     reg_expect(ADDRESS_STATUS, 32'd256, '1, "status after reset");
@@ -1387,6 +1590,8 @@ class minehead_bench;
     reg_write(ADDRESS_LOST, 32'h0, 1);
     reg_write(ADDRESS_AIS, 32'h0, 1);
     reg_write(ADDRESS_PLAYED, 32'h0, 1);
+    back_to_back_access();
+    every_flow_config();
 
     // Enable rules: depth 0, an enabled flow, the sum of depths
     reg_write(ADDRESS_CONFIG + 12'd8, {1'b1, 3'b000, 4'd0, 4'b0000, flow_label(2)}, 1);
@@ -1534,6 +1739,22 @@ class minehead_bench;
     end
     wait_drained();
 
+    // A swapped pair of flow 0 right behind a bad packet of flow 1, at every spacing: the rollback of
+    // flow 1 must not touch flow 0's last accepted number, which the misorder count shows
+    foreach (shapes[i]) begin
+      for (int gap = 0; gap < 6; gap++) begin
+        n = next_number[1];
+        words = shape_words(shapes[i]);
+        queue_packet(1, n, gap, 0, 0, shapes[i]);
+        queue_packet(0, next_number[0] + 1, 12);
+        queue_packet(0, next_number[0], 12);
+        queue_packet(1, n, 12);
+        next_number[0] += 2;
+        next_number[1] = n + 1;
+      end
+    end
+    wait_drained();
+
     // A bad packet ahead of the base must leave its slot free for the good copy later
     n = next_number[0];
     queue_packet(0, n + 2, 10, 0, 0, SHAPE_LAST2);
@@ -1661,6 +1882,9 @@ class minehead_bench;
     traffic_gap = 6;
     drops_known = 1;
     apb_abort = 0;
+    apb_hold = 0;
+    apb_chained = 0;
+    stream_on = 0;
     pkt_low_count = 0;
     pkt_high_count = 0;
     odu_low_count = 0;
@@ -1826,9 +2050,10 @@ module minehead_iwf_tb;
     end
   end
 
+  // In phase with pclk, so that the APB master's timing also holds when scan_mode puts scan_clk on the APB tree
   initial begin
     pins.scan_clk = 1'b0;
-    #2.9;
+    #1.3;
     forever begin
       #5.0 pins.scan_clk = 1'b1;
       #5.0 pins.scan_clk = 1'b0;

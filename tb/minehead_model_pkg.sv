@@ -755,24 +755,23 @@ package minehead_model_pkg;
         for (int g = 0; g < flow_count; g++)
           if (!flows[g].enabled && flows[g].label == label && label != 0)
             f = -2 - g;
+        // a malformed packet counts only as received and malformed
+        if (malformed_late) begin
+          count(EV_MALFORMED);
+          return OUTCOME_MALFORMED;
+        end
         if (f == -1) begin
           label_drops++;
-          if (malformed_late)
-            count(EV_MALFORMED);
           return OUTCOME_UNKNOWN_LABEL;
         end
         disabled_drops++;
-        if (malformed_late)
-          count(EV_MALFORMED);
         return OUTCOME_DISABLED_FLOW;
       end
 
-      // a packet rolled back at its end leaves no trace but its counters
+      // A packet rolled back at its end leaves no trace but its counters. Its last accepted number
+      // is restored, so misorders stay exact.
       if (malformed_late) begin
         count(EV_MALFORMED);
-        forget_counter(EV_ACCEPTED);
-        forget_counter(EV_MISORDER);
-        forget_counter(EV_REMOTE);
         return OUTCOME_MALFORMED;
       end
 
@@ -786,13 +785,8 @@ package minehead_model_pkg;
             count(EV_REMOTE);
         end
         OUTCOME_DUPLICATE: count(EV_DUPLICATE);
-        OUTCOME_LATE: count(EV_LATE);
+        OUTCOME_LATE, OUTCOME_FAR_LATE: count(EV_LATE);
         OUTCOME_AHEAD, OUTCOME_FAR_AHEAD: count(EV_AHEAD);
-        OUTCOME_FAR_LATE: begin
-          // the register map gives no counter for a packet far behind
-          forget_counter(EV_LATE);
-          forget_counter(EV_AHEAD);
-        end
         OUTCOME_RESYNC: begin
           count(EV_ACCEPTED);
           count(EV_RESYNC);
