@@ -12,7 +12,22 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck bench-assert
+
+# The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
+# The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
+# partly unknown. The two used as they come get a run-time copy that writes plainly, as the sign-off
+# command corrects them too. $(1) is the folder of the copies.
+define kit_copies
+	mkdir -p $(1)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	  '  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));' 'endmodule' \
+	  > $(1)/cell_names.v
+	for ram in fakeram7_256x256 fakeram7_256x32; do \
+	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(KIT_VERILOG)/$$ram.v \
+	    > $(1)/$$ram.v && grep -q 'mem\[addr_in\] <= wd_in;' $(1)/$$ram.v || exit 1; \
+	done
+endef
 
 # Scan shift
 SCAN_DIR ?= build/scan
@@ -44,19 +59,9 @@ XCHECK_RTL_DIR ?= rtl
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
 
-# Each seed starts the clocks at other phases. The RTL's clock gate is named for the LVT cell, so a
-# one-line wrapper maps it to the kit's RVT model. The kit's RAM models OR each write into the old
-# word, so a word written over unknown contents stays partly unknown. The two used as they come get a
-# run-time copy that writes plainly, as the sign-off command corrects them too.
+# Each seed starts the clocks at other phases
 xcheck:
-	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' 'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
-	  '  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));' 'endmodule' \
-	  > $(XCHECK_DIR)/cell_names.v
-	for ram in fakeram7_256x256 fakeram7_256x32; do \
-	  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $(KIT_VERILOG)/$$ram.v \
-	    > $(XCHECK_DIR)/$$ram.v && grep -q 'mem\[addr_in\] <= wd_in;' $(XCHECK_DIR)/$$ram.v || exit 1; \
-	done
+	$(call kit_copies,$(XCHECK_DIR))
 	status=0; \
 	for seed in $(XCHECK_SEEDS); do \
 	  log=$(XCHECK_DIR)/reset_xcheck_$$seed.log; \
@@ -67,5 +72,41 @@ xcheck:
 	  grep -q '^reset xcheck: 10 passed, 0 failed' $$log || \
 	    { echo "xcheck: seed $$seed, no passing result in $$log"; status=1; }; \
 	  echo "seed $$seed: $$(grep '^reset xcheck:' $$log)"; \
+	done; \
+	exit $$status
+
+# Bench with the RTL's assertions, in four states
+BENCH_DIR ?= build/bench_assert
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL = $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(RTL_FILES))
+BENCH_TIMEOUT ?= 600
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_MODELS = -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -v models/fakeram7_64x256.sv \
+  -v models/fakeregfile_64x64.sv -v $(BENCH_DIR)/fakeram7_256x256.v -v $(BENCH_DIR)/fakeram7_256x32.v \
+  $(BENCH_DIR)/cell_names.v
+
+# Every run of design.json's bench with its own plusarg and the sign-off clock period last. A run passes
+# only if the simulator ends with 0, no assertion failed and the bench printed its pass line.
+bench-assert:
+	$(call kit_copies,$(BENCH_DIR))
+	@test -n "$(BENCH_RUNS)" || { echo "bench-assert: design.json lists no bench runs"; exit 1; }
+	@status=0; \
+	for plusarg in $(BENCH_RUNS); do \
+	  name=$${plusarg#+test=}; log=$(BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
+	  timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    --timescale 1ns/1ps --cache $(BENCH_DIR)/cache $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) --seed $(SIM_SEED) $$plusarg +period_ns=0.941 > $$log 2>&1; \
+	  code=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  failed=$$(grep -c 'ProcAssertFail\|assertion failed' $$log); \
+	  if [ $$code -eq 0 ] && [ $$failed -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	    printf '%-13s pass %6.1f s\n' $$name $$seconds; \
+	  else \
+	    printf '%-13s FAIL %6.1f s (exit %s, %s assertion failures)\n' $$name $$seconds $$code $$failed; \
+	    grep -v '^warning: ce_in' $$log | grep -A1 'ERROR\|ProcAssertFail\|assertion failed\|BENCH' | head -n 20; \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
