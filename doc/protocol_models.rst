@@ -223,7 +223,8 @@ Each counterexample becomes a testbench case. The model traces are scaled,
 so the cases below give the full-size packet sequence. Numbers are sequence
 numbers of one flow unless a flow is named. The expected outcome is that
 every check of the reference model holds and the free-segment count in
-STATUS returns to 256 once the flows are disabled.
+STATUS returns to 256 once the flows are disabled. The last column ends
+with the testbench task or step of the run that holds the case.
 
 ========================  ============  ======================================================
 case                      run           stimulus
@@ -232,7 +233,10 @@ pool deadlock             pool          48 flows at depth 5 (sum 240), then an e
                                         49th flow at depth 1, refused with pslverr. Each flow
                                         receives 0 to 3 (192 segments held, nothing plays),
                                         then 4: every flow starts playing and no packet is
-                                        dropped for an empty pool.
+                                        dropped for an empty pool. With fewer than 49 flows
+                                        (44 in this block) it is 40 flows at depth 6, a 41st
+                                        refused, and 5 packets held by each
+                                        (``pool_deadlock``).
 resync window             catchup       Depth 2: 100, then 3200 to 3207 (eight beyond the
                                         bound). The flow restarts at 3207, 100's segment is
                                         freed and counted (counters 10 and 15), then 3208
@@ -240,27 +244,36 @@ resync window             catchup       Depth 2: 100, then 3200 to 3207 (eight b
                                         100 is played. Repeat at depth 8 with 100 to 106 held, and
                                         with the far packets 63636 to 63643 (2000 behind).
                                         A packet within 16 cycles of the restart may be
-                                        dropped as a duplicate while the walk runs.
+                                        dropped as a duplicate while the walk runs
+                                        (``resync_window``, all four).
 catch-up end              catchup       Depth 2: 100, 101, then 120 (ahead, within the
                                         bound, dropped): 100 and 101 are played, 102 to 120
                                         are AIS, and the catch-up ends at base 121, after
-                                        which a missing 121 waits for depth.
+                                        which a missing 121 waits for depth
+                                        (``catchup_end``).
 rollback in loop cycle 2  malformed     Depth 1: 100, 101 with tlast on word 1, 102 with
                                         its header two cycles after 101's. 101 is rolled
-                                        back and played as AIS, 100 and 102 are played.
+                                        back and played as AIS, 100 and 102 are played
+                                        (step "rollback in loop cycle 2" of
+                                        ``run_malformed``).
 span after rollback       malformed     Depth 2: 100, 103 with tlast on word 3, then 101,
                                         102 and 103 at least 20 cycles later. 100, 101 and
-                                        102 are played with their own payloads, none as AIS.
+                                        102 are played with their own payloads, none as AIS
+                                        (step "span after rollback" of ``run_malformed``).
 disable during a write    reorder       Depth 1: 100, then FLOW_CONFIG disable timed so
                                         that it lands within 5 cycles of 100's decision.
                                         100 is not played and its segment returns to the
-                                        pool (counter 15).
+                                        pool (counter 15). The disable is swept over 41
+                                        cycle offsets, and at least one must land in the
+                                        write (``disable_during_write``).
 stall in the loop         reorder       Depth 2: 100 with tlast on word 1, 102, then 100
                                         again at the minimum header spacing. 100 is played
                                         with its own payload or as AIS (then the late copy is
                                         dropped), never as 104. 103 then makes 101 AIS and
-                                        plays 102.
+                                        plays 102 (``stall_in_loop``).
 swapped pair (R1)         reorder       Depth 2: 99, 101, 102, 100 at the minimum header
                                         spacing. 100 is played with its own payload, or as
-                                        AIS with the copy dropped as late. Repeat at depth 1.
+                                        AIS with the copy dropped as late. Repeat at depth 1
+                                        (``swapped_pair``, and the R1 step of
+                                        ``run_reorder`` with the pick held back).
 ========================  ============  ======================================================

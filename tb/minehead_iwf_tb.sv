@@ -728,6 +728,129 @@ class minehead_bench;
     reg_expect(ADDRESS_STATUS, 32'(SEGMENT_COUNT - model.held_total()), 32'h1FF, "pool after the flush");
   endtask
 
+  // Counterexample of the sequence loop model: disable during a write. A depth-1 flow gets one packet
+  // while its disable crosses, at every cycle offset. Each packet is dropped, played or freed by its
+  // ready write (counter 15), exactly one of them, and some disable must land between the decision
+  // and the ready write.
+  task disable_during_write(input int f);
+    logic [31:0] start_counts[EVENT_COUNT];
+    logic [31:0] end_counts[EVENT_COUNT];
+    logic [31:0] played;
+    int accepted;
+    int dropped;
+    int flushed;
+    int landed;
+    landed = 0;
+    for (int step = 0; step <= 40; step++) begin
+      flow_enable(f, 1, 0);
+      for (int i = 0; i < EVENT_COUNT; i++)
+        reg_read(ADDRESS_COUNTER + 12'(4 * i), start_counts[i]);
+      fork
+        flow_disable(f);
+        begin
+          cycles(step);
+          queue_packet(f, 100 + step, 0);
+        end
+      join
+      wait_tx_empty();
+      cycles(250);
+      for (int i = 0; i < EVENT_COUNT; i++)
+        reg_read(ADDRESS_COUNTER + 12'(4 * i), end_counts[i]);
+      reg_read(ADDRESS_PLAYED + 12'(4 * f), played);
+      accepted = end_counts[EV_ACCEPTED] - start_counts[EV_ACCEPTED];
+      dropped = (end_counts[EV_UNKNOWN_LABEL] - start_counts[EV_UNKNOWN_LABEL]) + (end_counts[EV_DISABLED_FLOW] - start_counts[EV_DISABLED_FLOW]);
+      flushed = end_counts[EV_FLUSHED] - start_counts[EV_FLUSHED];
+      if (accepted + dropped != 1 || (accepted == 1 && played + flushed != 1) || (accepted == 0 && played + flushed != 0))
+        bench_error($sformatf("disable at step %0d: %0d accepted, %0d dropped, %0d played, %0d freed by the flush",
+                              step, accepted, dropped, played, flushed));
+      if (accepted == 1 && flushed == 1)
+        landed++;
+      reg_expect(ADDRESS_STATUS, 32'(SEGMENT_COUNT - model.held_total()), 32'h1FF, "pool end_counts a disable during a write");
+    end
+    $display("reorder: the disable met the write in %0d of 41 steps", landed);
+    if (landed == 0)
+      bench_error("no disable landed between a decision and its ready write");
+  endtask
+
+  // Judge a base that raced its own lost declaration: AIS only if its late copy was counted late
+  task judge_base(input string what, input int f, input int number, input logic [31:0] late_before);
+    logic [31:0] late_after;
+    reg_read(ADDRESS_COUNTER + 12'(4 * EV_LATE), late_after);
+    if (!model.flows[f].played_ais.exists(number))
+      bench_error($sformatf("%s: flow %0d did not play %0d", what, f, number));
+    else if (model.flows[f].played_ais[number] && late_after == late_before)
+      bench_error($sformatf("%s: flow %0d declared %0d lost, but its packet was not late", what, f, number));
+    else if (!model.flows[f].played_ais[number] && late_after != late_before)
+      bench_error($sformatf("%s: flow %0d played %0d real, but its packet was counted late", what, f, number));
+  endtask
+
+  function void expect_played(input string what, input int f, input int number, input bit ais);
+    if (!model.flows[f].played_ais.exists(number))
+      bench_error($sformatf("%s: flow %0d did not play %0d", what, f, number));
+    else if (model.flows[f].played_ais[number] != ais)
+      bench_error($sformatf("%s: flow %0d played %0d %s, expected %s", what, f, number,
+                            model.flows[f].played_ais[number] ? "as AIS" : "real", ais ? "AIS" : "real"));
+  endfunction
+
+  // Counterexample of the sequence loop model: stall in the loop. At depth 2 with base 99 held, 100 is
+  // rolled back in its own loop cycle 2, 102 makes the base lost, and a good 100 follows at the
+  // minimum header spacing, so the advance and that decision meet.
+  task stall_in_loop(input int f);
+    logic [31:0] late_before;
+    int b;
+    flow_enable(f, 2);
+    b = 1000;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = -2; i <= 0; i++)
+        queue_packet(f, b + i, 10);
+      wait_drained();
+      model.set_exact(f, 0);
+      reg_read(ADDRESS_COUNTER + 12'(4 * EV_LATE), late_before);
+      queue_idle(round);
+      queue_packet(f, b + 1, 0, 0, 0, SHAPE_LAST1);
+      queue_packet(f, b + 3, 0);
+      queue_packet(f, b + 1, 0);
+      wait_drained();
+      queue_packet(f, b + 4, 12);
+      wait_drained();
+      judge_base("stall in the loop", f, b + 1, late_before);
+      expect_played("stall in the loop", f, b + 2, 1);
+      expect_played("stall in the loop", f, b + 3, 0);
+      flow_disable(f);
+      flow_enable(f, 2);
+      b += 100;
+    end
+  endtask
+
+  // Counterexample of the sequence loop model: swapped pair (R1). 99, 101, 102 and 100 at the minimum
+  // header spacing on a flow that holds its depth.
+  task swapped_pair(input int f, input int depth);
+    logic [31:0] late_before;
+    int b;
+    flow_enable(f, depth);
+    b = 2000;
+    for (int round = 0; round < 6; round++) begin
+      for (int i = -4; i < -1; i++)
+        queue_packet(f, b + i, 10);
+      wait_drained();
+      model.set_exact(f, 0);
+      reg_read(ADDRESS_COUNTER + 12'(4 * EV_LATE), late_before);
+      queue_idle(round);
+      queue_packet(f, b - 1, 0);
+      queue_packet(f, b + 1, 0);
+      queue_packet(f, b + 2, 0);
+      queue_packet(f, b, 0);
+      wait_drained();
+      queue_packet(f, b + 3, 12);
+      wait_drained();
+      judge_base("swapped pair", f, b, late_before);
+      expect_played("swapped pair", f, b + 1, 0);
+      flow_disable(f);
+      flow_enable(f, depth);
+      b += 100;
+    end
+  endtask
+
   // reorder: swapped pairs with the playout held off by a full FIFO, a disable during a write, back-to-back packets
   task run_reorder();
     logic [31:0] data;
@@ -750,6 +873,7 @@ class minehead_bench;
     wait_drained();
     r1_lost = 0;
 
+    // Counterexample of the sequence loop model: swapped pair (R1), here with the pick held back.
     // R1: the missing base arrives while later ones wait behind a full FIFO, and the FIFO opens at steps from
     // well before its header to after its segment is written. Whether the base comes in before the pick that
     // can declare it lost depends on the pointer crossing, so each outcome is judged by the late counter: AIS
@@ -861,6 +985,12 @@ class minehead_bench;
     end
     next_number[1] += 12;
     wait_drained();
+
+    // Counterexamples of the sequence loop model
+    swapped_pair(5, 2);
+    swapped_pair(6, 1);
+    stall_in_loop(7);
+    disable_during_write(8);
     finish_checks();
   endtask
 
@@ -964,6 +1094,42 @@ class minehead_bench;
     finish_checks();
   endtask
 
+  // Counterexample of the message model: pool deadlock. The depth sum is filled with flows of one depth
+  // (40 at depth 6 when fewer than 49 flows exist, else 48 at depth 5), a further enable is refused, and
+  // every flow holds depth - 1 segments with nothing played. One more packet each starts every flow,
+  // with no pool-empty drop.
+  task pool_deadlock();
+    int depth;
+    int flow_total;
+    logic [31:0] empty_before;
+    depth = (flows_present > 48) ? 5 : 6;
+    flow_total = 240 / depth;
+    for (int f = 0; f < flow_total; f++) begin
+      flow_enable(f, depth);
+      next_number[f] = 100;
+    end
+    reg_write(ADDRESS_CONFIG + 12'(4 * flow_total), {1'b1, 3'b000, 4'd1, 4'b0000, flow_label(flow_total)}, 1);
+    reg_expect(ADDRESS_CONFIG + 12'(4 * flow_total), 32'h0, 32'h8000_0000, "enable beyond the depth sum refused");
+    reg_read(ADDRESS_COUNTER + 12'(4 * EV_POOL_EMPTY), empty_before);
+    for (int r = 0; r < depth - 1; r++)
+      for (int f = 0; f < flow_total; f++)
+        queue_next(f, 1);
+    wait_drained();
+    reg_expect(ADDRESS_STATUS, 32'(240 << 16) | 32'(SEGMENT_COUNT - flow_total * (depth - 1)), 32'h00FF_01FF,
+               "every flow one short of its depth");
+    for (int f = 0; f < flow_total; f++)
+      if (model.flows[f].observed != 0)
+        bench_error($sformatf("pool deadlock: flow %0d played below its depth", f));
+    for (int f = 0; f < flow_total; f++)
+      queue_next(f, 1);
+    wait_drained();
+    for (int f = 0; f < flow_total; f++)
+      if (model.flows[f].observed != 1)
+        bench_error($sformatf("pool deadlock: flow %0d played %0d segments at its depth, expected 1", f,
+                              model.flows[f].observed));
+    reg_expect(ADDRESS_COUNTER + 12'(4 * EV_POOL_EMPTY), empty_before, '1, "no pool-empty drop at the depth sum");
+  endtask
+
   // pool: the depth-sum limit, pressure with the egress blocked, and a refill after an outage
   task run_pool();
     logic [31:0] data;
@@ -1051,6 +1217,8 @@ class minehead_bench;
       check_status();
     end
     finish_checks();
+    pool_deadlock();
+    finish_checks();
   endtask
 
   // catchup: bursts of losses, the end of a catch-up, losses during a fill, far jumps
@@ -1071,6 +1239,46 @@ class minehead_bench;
     for (int i = 0; i <= depth; i++)
       queue_next(f, 15);
     wait_drained();
+  endtask
+
+  // Counterexample of the message model: resync window. A flow holding depth - 1 segments from 100 gets
+  // eight far packets from `far_first`. The window restarts at the eighth, the old segments are freed
+  // (counters 10 and 15), and after the walk the next ones play from the restart on, none of 100's.
+  task resync_window(input int f, input int depth, input int far_first);
+    flow_enable(f, depth);
+    for (int i = 0; i < depth - 1; i++)
+      queue_packet(f, 100 + i, 12);
+    wait_drained();
+    for (int i = 0; i < RESYNC_RUN; i++)
+      queue_packet(f, far_first + i, 12);
+    wait_drained();
+    check_flow_status(f);
+    for (int i = RESYNC_RUN; i < RESYNC_RUN + depth; i++)
+      queue_packet(f, far_first + i, 12);
+    wait_drained();
+    if (model.flows[f].observed != 2)
+      bench_error($sformatf("resync window at depth %0d: %0d segments played after the restart, expected 2", depth,
+                            model.flows[f].observed));
+  endtask
+
+  // Counterexample of the message model: catch-up end. At depth 2, 100 and 101 arrive and 120 starts a
+  // catch-up that ends at base 121. A missing 121 then waits for the depth, and 121 still plays real.
+  task catchup_end(input int f);
+    flow_enable(f, 2);
+    queue_packet(f, 100, 12);
+    queue_packet(f, 101, 12);
+    wait_drained();
+    queue_packet(f, 120, 12);
+    wait_drained();
+    queue_packet(f, 122, 12);
+    wait_drained();
+    check_flow_status(f);
+    queue_packet(f, 121, 12);
+    queue_packet(f, 123, 12);
+    wait_drained();
+    expect_played("catch-up end", f, 120, 1);
+    expect_played("catch-up end", f, 121, 0);
+    expect_played("catch-up end", f, 122, 0);
   endtask
 
   task run_catchup();
@@ -1161,6 +1369,12 @@ class minehead_bench;
     for (int i = 0; i < 12; i++)
       queue_packet(4, 65536 + i, 10);
     wait_drained();
+
+    resync_window(5, 2, 3200);
+    resync_window(6, 8, 3200);
+    resync_window(7, 2, 63636);
+    resync_window(8, 8, 63636);
+    catchup_end(9);
     finish_checks();
     every_flow_restart();
     finish_checks();
@@ -1764,6 +1978,28 @@ class minehead_bench;
     queue_packet(0, n + 3, 10);
     next_number[0] = n + 4;
     wait_drained();
+
+    // Counterexample of the sequence loop model: rollback in loop cycle 2. At depth 1, 101 ends on
+    // word 1 and 102's header follows two cycles after its own, so 101 is played as AIS.
+    flow_enable(3, 1);
+    queue_packet(3, 100, 12);
+    queue_packet(3, 101, 0, 0, 0, SHAPE_LAST1);
+    queue_packet(3, 102, 12);
+    wait_drained();
+    expect_played("rollback in loop cycle 2", 3, 101, 1);
+    expect_played("rollback in loop cycle 2", 3, 102, 0);
+
+    // Counterexample of the sequence loop model: span after rollback. At depth 2, 103 ends on word 3
+    // after 100. Its rollback takes the span back to 1, so 101 is never declared lost.
+    flow_enable(4, 2);
+    queue_packet(4, 100, 12);
+    queue_packet(4, 103, 20, 0, 0, SHAPE_LAST3);
+    queue_packet(4, 101, 12);
+    queue_packet(4, 102, 12);
+    queue_packet(4, 103, 12);
+    wait_drained();
+    for (int number = 100; number <= 102; number++)
+      expect_played("span after rollback", 4, number, 0);
     finish_checks();
   endtask
 
@@ -2015,6 +2251,14 @@ module minehead_iwf_tb;
   initial begin
     bench = new(pins);
     bench.run();
+  end
+
+  // The design's assertions sample an unknown reset until the synchronizers have taken the pins, so
+  // they are off until every reset has been held for its minimum length.
+  initial begin
+    $assertoff(0, dut);
+    #(PKT_RESET_NS);
+    $asserton(0, dut);
   end
 
   // Clocks, with the periods that the bench has read
