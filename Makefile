@@ -1,4 +1,4 @@
-# minehead-iwf: synthesis and layout through placement
+# minehead-iwf: synthesis, layout to GDS, and sign-off
 
 FLOW_DIR ?= build/flow
 SDC_FUNC := constraints/func.sdc
@@ -16,10 +16,10 @@ SYNTH_VT ?= L
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pins power scan global_place place ci-place early check-floorplan \
+.PHONY: signoff own-checks all synth floorplan pins power scan global_place place cts global_route route finish gds spef ci-place early check-floorplan \
         equivalence image clean-flow
 
-all: place
+all: gds
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.def
@@ -28,6 +28,12 @@ power: $(FLOW_DIR)/2_3_power.def
 scan: $(FLOW_DIR)/3_1_scan.def
 global_place: $(FLOW_DIR)/3_2_global_place.def
 place: $(FLOW_DIR)/3_3_place.def
+cts: $(FLOW_DIR)/4_1_cts.def
+global_route: $(FLOW_DIR)/5_1_global_route.def
+route: $(FLOW_DIR)/5_2_route.def
+finish: $(FLOW_DIR)/6_final.def
+gds: $(FLOW_DIR)/6_final.gds
+spef: $(FLOW_DIR)/6_final.spef
 
 $(FLOW_DIR)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(FLOW_DIR)
@@ -51,6 +57,33 @@ $(FLOW_DIR)/3_2_global_place.def: $(FLOW_DIR)/3_1_scan.def flow/global_place.tcl
 $(FLOW_DIR)/3_3_place.def: $(FLOW_DIR)/3_2_global_place.def flow/detail_place.tcl
 	$(call route_stage,flow/detail_place.tcl,3_2_global_place.def,$(FLOW_DIR)/3_3_place.log)
 
+# Trees and repair at the slow and fast corners
+$(FLOW_DIR)/4_1_cts.def: $(FLOW_DIR)/3_3_place.def flow/clock_tree.tcl flow/clock_nets.tcl
+	CORNERS="slow fast" $(call route_stage,flow/clock_tree.tcl,3_3_place.def,$(FLOW_DIR)/4_1_cts.log)
+
+$(FLOW_DIR)/5_1_global_route.def: $(FLOW_DIR)/4_1_cts.def flow/global_route.tcl flow/clock_nets.tcl
+	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/global_route.tcl,4_1_cts.def,$(FLOW_DIR)/5_1_global_route.log)
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_1_global_route.def flow/detail_route.tcl
+	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/detail_route.tcl,5_1_global_route.def,$(FLOW_DIR)/5_2_route.log)
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_2_route.def flow/finish.tcl
+	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_2_route.def,$(FLOW_DIR)/6_final.log)
+
+# The kit ships no layout of its SRAMs, so their cells stay empty in the GDS.
+STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py
+	klayout -zz -rd def=$< -rd out=$@ -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd empty='fake(ram|regfile).*' \
+	  -r flow/stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1
+
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.def flow/extract.tcl
+	RESULTS_DIR=$(abspath $(FLOW_DIR)) $(PINNED) openroad -no_splash -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
+
 # CI: the flow through global placement, held to its constraints, macros and supplies. A constraint
 # that matches nothing is only a warning when the SDC is read, so the log is searched for it.
 ci-place: $(FLOW_DIR)/3_2_global_place.def
@@ -60,6 +93,21 @@ ci-place: $(FLOW_DIR)/3_2_global_place.def
 	! grep -E "STA-(0366|0367|0368|0369|0370|0371|0471)|not found" $(FLOW_DIR)/check_stage.log
 	grep "^check:" $(FLOW_DIR)/check_stage.log
 	python3 scripts/check_floorplan $(FLOW_DIR)/3_2_global_place.def
+
+# Sign-off of the final layout: the project's own checks, then the sign-off command. Every check runs,
+# and the target fails if any of them failed.
+own-checks: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+	status=0; \
+	python3 scripts/cell_report $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def || status=1; \
+	scripts/clock_report $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef || status=1; \
+	scripts/hold_report $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef || status=1; \
+	exit $$status
+
+signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 early: $(FLOW_DIR)/3_3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def
@@ -74,9 +122,9 @@ $(FLOW_DIR)/3_2_global_place.v: $(FLOW_DIR)/3_2_global_place.def flow/write_netl
 equivalence: $(FLOW_DIR)/3_2_global_place.v
 	$(call prove_equivalence,$(FLOW_DIR)/3_2_global_place.v)
 
-image: $(FLOW_DIR)/3_3_place.def
-	FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(abspath $(FLOW_DIR)) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+image: $(FLOW_DIR)/6_final.def
+	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $(FLOW_DIR))/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/stages

@@ -19,8 +19,15 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # The clock muxes pass the functional clocks and every scan flop takes D. The scan clock is held low,
 # so that the muxes' scan inputs carry no path into the trees.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
+
+# The layout flow sets scan_enable_free and leaves scan_en open, so that hold repair also sees the
+# paths into the scan inputs. The enable's own paths are timed in shift mode, so they are false here.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

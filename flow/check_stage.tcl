@@ -1,5 +1,7 @@
 # Holds a placed stage to its constraints, macros and supplies; any fault stops with an error
 
+# Timed as sign-off times functional mode, with scan_en held low
+set ::scan_enable_free 0
 source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,4 +1,4 @@
-# Picture of the placed block
+# Picture of a stage's layout: IMAGE_DEF in, IMAGE_PNG out
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,12 +8,11 @@ foreach vt {L R SL} {
 foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(RESULTS_DIR)/3_3_place.def
+read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/*" visible false
+# Cells and signal wires, with the M9 straps on top; fillers hidden
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.1 $::env(RESULTS_DIR)/placed.png
+save_image -resolution 0.1 $::env(IMAGE_PNG)

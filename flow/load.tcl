@@ -14,17 +14,26 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner, LVT first since the first library sets the units
+# Corners: the slow one alone, or with the fast one where hold is repaired (CORNERS). LVT comes first
+# in each, since the first library sets the units.
 set libs $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macro_masters {
-  read_liberty $libs/$macro.lib
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scope $libs/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scope $libs/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$scope $libs/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scope $libs/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$scope $libs/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $libs/$macro.lib
+  }
 }
 
 # Design: the netlist before the floorplan, the last stage's DEF after it
@@ -35,7 +44,16 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
   read_def $results/$::env(STAGE_INPUT)
 }
 
+# Layout stages leave scan_en open in the SDC, so that repairs see the shift paths too; checks hold it. Once the trees
+# stand, the port budgets count from their mean arrival and the clocks are propagated.
+if {![info exists ::scan_enable_free]} {
+  set ::scan_enable_free 1
+}
+set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the grid and drop checks.
@@ -45,6 +63,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Cells that repairs may not choose
 # Scan flops come only from the swap, and latches, asynchronous flops and extra clock gates have no place here.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Port buffers
+# Repairs would take out a port's own buffer where it gains them nothing, and every port must keep one.
+if {$::env(STAGE_INPUT) ne "netlist"} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 
 # Supplies of every cell, also of those that later stages add
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

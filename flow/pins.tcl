@@ -91,4 +91,70 @@ place_edge [lreverse $west] west [expr {$core_bottom + 1}] [expr {$core_top - 1}
 place_edge [lreverse $east] east [expr {$row_top + 2}] [expr {$core_top - 1}] {M4 M6}
 place_edge $north north $apb_west $apb_east {M5 M7}
 
+# Tree roots
+# Each clock tree starts at the mux behind its functional clock pin, so the mux is fixed beside that pin
+# before placement, and the tree's trunk runs from there.
+proc root_mux {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getInst] }
+  }
+  error "pins: $port drives no clock mux"
+}
+
+proc place_beside {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set target_x [expr {round($x * $dbu)}]
+  set target_y [expr {round($y * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs([$box yMin] - $target_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set location_x [expr {[$box xMin] + $site * round(($target_x - [$box xMin]) / double($site))}]
+  set location_x [expr {max([$box xMin], min($location_x, [$box xMax] - $width))}]
+
+  # Step away from taps and other fixed cells
+  set step [expr {$location_x > ([$box xMin] + [$box xMax]) / 2 ? -$site : $site}]
+  while 1 {
+    set clear 1
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $location_x + $width && $location_x < [$other_box xMax]
+          && [$other_box yMin] < [$box yMin] + $height && [$box yMin] < [$other_box yMax]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} break
+    incr location_x $step
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $location_x [$box yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "pins: root %s of %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$location_x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+foreach port {clk_pkt clk_odu pclk} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set x [expr {max($core_left + 1.08, min($pin_x, $core_right - 2.16))}]
+  set y [expr {max($core_bottom, min($pin_y, $core_top - 0.54))}]
+  place_beside [root_mux $port] $x $y
+}
+
 write_def $results/2_2_pins.def

@@ -16,5 +16,30 @@ foreach port {scan_en scan_mode} {
   }
 }
 
+# Every other port still without a buffer of its own gets one by hand: the clock inputs (ahead of their
+# root muxes) and the ports that the scan gates meet.
+set block [ord::get_db_block]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {![llength [$net getITerms]]} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+  }
+  if {$buffered && [llength [$net getITerms]] == 1} continue
+  set port [$bterm getName]
+  if {$port in {clk_pkt clk_odu pclk}} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] \
+      -buffer_name ${port}_buffer -net_name ${port}_root
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$count -net_name port_net_$count
+    incr count
+  }
+  puts "scan: buffer on port $port"
+}
+
 global_connect
 write_def $results/3_1_scan.def

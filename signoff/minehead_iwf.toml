@@ -1,10 +1,14 @@
 include = "signoff/minehead_iwf.limits.toml"
 design = "design.json"
 
+# The layout flow's results; another build folder with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"

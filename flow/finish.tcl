@@ -1,0 +1,22 @@
+# Fillers in every row gap, the router's checks, and the final DEF and netlist
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Decaps first and plain fillers in what is left, of each threshold flavour since the rows mix all
+# three. The decaps' M1 keeps clear of the routes, which the check below confirms.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+check_antennas
+detailed_route -check_only -output_drc $results/6_final_drc.rpt
+check_wiring
+
+write_def $results/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
