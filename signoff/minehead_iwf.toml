@@ -86,3 +86,14 @@ scheme = "other"
 from = ["rst_pkt_n", "rst_odu_n", "presetn"]
 modes = ["shift"]
 reason = "in shift mode the reset synchronizers run on the scan clock and hold no functional state"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a field in write-data bits 23:20 or 30:28 (the interface specification, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes each access in its setup phase and ends it with apb_pready, which the master samples in the access phase, so the slave needs no penable"
