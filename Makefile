@@ -15,8 +15,12 @@ RTL_PARAMETERS ?=
 SYNTH_VT ?= L
 
 include tools/tools.mk
+include tools/sim.mk
+include model/model.mk
 
-.PHONY: signoff own-checks all synth floorplan pins power scan global_place place cts global_route route finish gds spef ci-place early check-floorplan \
+.DEFAULT_GOAL := all
+
+.PHONY: ci signoff own-checks all synth floorplan pins power scan global_place place cts global_route route finish gds spef ci-place early check-floorplan \
         equivalence image clean-flow
 
 all: gds
@@ -106,8 +110,34 @@ own-checks: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 	status=0; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) bench-assert || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
+
+# CI: the bench with coverage and mutants, the flow through global placement with its checks,
+# equivalence of that netlist with the RTL, and the early sign-off run on it. Every step runs, and
+# the last line counts them.
+CI_STEPS := bench ci-place equivalence early-placed
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-ci-place: ci-place
+
+ci-equivalence: equivalence
+
+ci-early-placed: $(FLOW_DIR)/3_2_global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_2_global_place.def
 
 early: $(FLOW_DIR)/3_3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def
