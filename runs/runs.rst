@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at the slow corner (SS) in the
+functional mode unless a column says otherwise; hold is the worst over every mode and corner
+timed. "ideal" marks slack with ideal clocks before the clock tree. Figures from the sign-off
+command are marked (s); the others come from the flow's own stage reports.
+
+=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
+run                 RTL     stage reached  WNS ps   TNS   hold ps     overflow  DRC   cells        record
+=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
+trial 64 flows      125aa70 global route   +17      0     +12         0         --    63,558       Trial sizing
+trial 48 flows      125aa70 global route   +14      0     --          0         --    52,455       Trial sizing
+first full pass     e3e39c7 GDS, sign-off  +57 (s)  0 (s) +4 (s)      0         0 (s) 52,013 (s)   First full pass
+=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
+
+Cell counts are placed standard cells. The first full pass has a standard-cell area of
+7,349 um2 and a core utilization of 56.6% (s).
