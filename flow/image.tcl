@@ -15,4 +15,9 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+# Micrometres a pixel: 0.1 for a close look, 0.4 for the README
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)
