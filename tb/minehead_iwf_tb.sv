@@ -2210,11 +2210,20 @@ module minehead_iwf_tb;
 
   minehead_pins pins ();
 
+  // Pass the keep bits through a nonblocking copy in this module. Verilator 5.046 otherwise
+  // evaluates the netlist's AND of them only at time 0, since the class writes them through the
+  // virtual interface.
+  logic [31:0] pkt_tkeep_pin;
+
+  always @(pins.pkt_tkeep) begin
+    pkt_tkeep_pin <= pins.pkt_tkeep;
+  end
+
   minehead_iwf dut (
     .clk_pkt(pins.clk_pkt),
     .rst_pkt_n(pins.rst_pkt_n),
     .pkt_tdata(pins.pkt_tdata),
-    .pkt_tkeep(pins.pkt_tkeep),
+    .pkt_tkeep(pkt_tkeep_pin),
     .pkt_tvalid(pins.pkt_tvalid),
     .pkt_tlast(pins.pkt_tlast),
     .pkt_tready(pins.pkt_tready),
