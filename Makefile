@@ -158,3 +158,24 @@ image: $(FLOW_DIR)/6_final.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/stages
+
+# Hand-off views for chip integration: abstract, timing models a corner each, pin order and copies of the layout
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORES ?= 12-14
+HANDOFF_RUN = RESULTS_DIR=$(abspath $(FLOW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) THREADS=3 \
+  SDC_FILE=$(abspath $(HANDOFF_DIR))/func_views.sdc taskset -c $(HANDOFF_CORES) openroad -no_splash -exit flow/handoff.tcl
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef \
+  $(SDC_FUNC) $(SDC_SHIFT) flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $(HANDOFF_DIR)/func_views.sdc
+	for step in abstract SS TT FF check; do \
+	  HANDOFF_STEP=$$step $(HANDOFF_RUN) > $(HANDOFF_DIR)/handoff_$$step.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$step.log; exit 1; }; \
+	done
+	grep "^check:" $(HANDOFF_DIR)/handoff_check.log
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/minehead_iwf.v
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/minehead_iwf.gds
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/minehead_iwf.spef
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/minehead_iwf_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_DIR)/minehead_iwf_shift.sdc
