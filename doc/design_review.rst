@@ -86,8 +86,9 @@ First round
      - Skew is measured at the slow corner over every sink, macro clock pins included. The
        SRAM clock pins lead by at most 20 ps and the flop spread is about 50 ps. Delay
        cells, about two a pin, meet the rest of the SRAM hold.
-     - no bench run (layout). The project's skew and insertion script on the first
-       clock tree, and the hold report
+     - no bench run (layout). ``scripts/clock_report`` on the first full pass: 37.5 ps of
+       ``clk_pkt`` skew at the slow corner over 8,358 sinks, SRAM clock pins within -12.2 and
+       +5.1 ps of their registers, and ``scripts/hold_report``
    * - R8
      - With a minimum input delay of 0 taken from the port's ideal edge, every west input
        needs its register's full clock latency (315 ps at the slow corner) in delay cells,
@@ -97,15 +98,16 @@ First round
        input needs about one delay cell, 20 um2 for all of them, on its own line of the
        hold budget. A non-zero minimum input delay was not adopted, because the interface
        gives none and 0 is the strict case.
-     - no bench run (layout). The hold report by edge on the first routed layout
+     - no bench run (layout). ``scripts/hold_report`` on the first full pass: hold met in
+       both modes at every corner with 320 um2 of hold-repair cells (4.4% of cell area)
    * - R9
      - The loop cycle 1 budget of about 800 ps left out the skew between the label
        table's and the sequence unit's clock branches and the 5% derate on unshared clock
        paths. With them about 735 ps remain, only 75 ps above the 660 ps estimate.
      - major
      - The stage is budgeted at 735 ps, and its registers sit under one clock branch.
-     - no bench run (layout). Placed timing at the slow corner on the first netlist,
-       within 5% of the period
+     - no bench run (layout). Placed timing at the slow corner: +54 ps with ideal clocks
+       after placement, and +34 ps in the sign-off run of the routed layout
 
 Second round
 ------------

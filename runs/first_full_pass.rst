@@ -34,12 +34,17 @@ Causes and fixes:
   slack and electrical checks on the rebuilt layout passed both.
 * The unread inputs are write-data bits that no register holds and ``apb_penable``, which the
   bridge does not need. They are listed under ``[[allow]]`` with the reason.
-* Every gate-level bench run fails in the sign-off's zero-delay Verilator simulation of the
-  synthesized and of the final netlist, while the same synthesized netlist passes run
-  ``latency`` in our event-driven simulator with the kit's cell models, the RTL passes every
-  run from a random start, and equivalence with the RTL is proved. Packets are accepted but
-  nothing is played. The cause is not found yet. Power and IR drop depend on that simulation,
-  so they are not judged.
+* Every gate-level bench run failed in the sign-off's zero-delay Verilator simulation of the
+  synthesized and of the final netlist: the registers answered over APB but nothing was
+  played. The same synthesized netlist passed in our event-driven simulator, the RTL passed from
+  a random start, and equivalence with the RTL was proved. A probe of the generated simulation
+  model showed the cause: Verilator 5.046 evaluated the netlist's AND of the 32 ``pkt_tkeep``
+  bits only at time 0, because the testbench's class drives the keep bits through a virtual
+  interface, so every packet looked malformed (counter 8 read 88 of 88). The testbench now
+  passes ``pkt_tkeep`` through a nonblocking copy in its top module. With that alone, all 48
+  gate-level runs passed on both netlists, and a run of ``bench,gatesim,power,ir`` on the same
+  layout passed all four: 68.2 mW on the workload at TT and a static drop of 2.66%.
 * ``runs/signoff.csv`` is written by the next whole run with ``--record``.
 
-Not checked in this run: the static IR drop and the power figures (above).
+Not checked in the first run: the static IR drop and the power figures, which the later run
+above supplied.
