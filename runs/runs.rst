@@ -12,7 +12,9 @@ run                 RTL     stage reached  WNS ps   TNS   hold ps     overflow  
 trial 64 flows      125aa70 global route   +17      0     +12         0         --    63,558       Trial sizing
 trial 48 flows      125aa70 global route   +14      0     --          0         --    52,455       Trial sizing
 first full pass     e3e39c7 GDS, sign-off  +57 (s)  0 (s) +4 (s)      0         0 (s) 52,013 (s)   First full pass
+final layout        e3e39c7 GDS, PASS      +34 (s)  0 (s) +1.7 (s)    0         0 (s) 49,570 (s)   Sign-off of the first full pass
 =================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
 
 Cell counts are placed standard cells. The first full pass has a standard-cell area of
-7,349 um2 and a core utilization of 56.6% (s).
+7,349 um2 and a core utilization of 56.6% (s); the final layout 7,215 um2 and 56.3% (s). The
+final layout's row comes from the sign-off run of commit 6617b60.
