@@ -65,3 +65,18 @@ egress / latency (bench)                 115.21 Gb/s / 14.956 ns
 Before the fixes recorded in "First full pass", the same checks gave FAIL on gatesim,
 structure and electrical, and power and IR drop could not run. In this run every check ran;
 antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults had nothing to judge.
+
+Mutant survivors of this run, each read against the RTL and left as they are:
+
+* ``sequence_unit.sv:423`` (decision_packet stuck at 0 in flow 0's last-accepted write)
+  differs only if a decision and a rollback meet in one cycle, which the RTL keeps apart and
+  asserts with ``$onehot0``.
+* ``playout_unit.sv:365`` (``~payload_return_valid`` stuck at 1) is redundant, since a return
+  is valid only while a read is outstanding.
+* ``apb_bridge.sv:78`` (the ``access_open`` match stuck at 1) changes ``bus_write`` only while
+  the request is low, and the register file reads it only when the request rises.
+* ``sequence_unit.sv:553`` (flush_done_disable stuck at 1) drops the flushing flag for one
+  clk_pkt cycle when a resynchronization walk ends on a flow that was disabled during it; no
+  APB read can be aimed at that cycle through the bridge's synchronizer.
+* ``sequence_unit.sv:495`` (``!reset`` stuck at 1 in the advance) matters only in the first
+  cycle of a reset, whose write the next reset cycle overwrites.
