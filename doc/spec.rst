@@ -638,6 +638,12 @@ Memories). The macros form one row along the south edge, 84 um high, and the log
 above it in a band about 52 um high from the west pins to the east pins. So the datapath
 runs along the macro row and enters it from the north rather than crossing it.
 
+At RTL freeze the synthesized netlist has 6,363.8 um2 of standard cells with every flop
+counted as its scan twin, so the core is (6,363.8 + 14,600.7) / 0.54 = 38,823 um2. Rounded
+up to whole row pairs at 2:1, it is 279.72 x 139.86 um (39,122 um2). A margin of 2.16 um on
+each side keeps the core on the row, site and M4 track grids, so the die is 284.04 x
+144.18 um, or 40,953 um2. The outline is held to at most 41,000 um2 from RTL freeze on.
+
 .. list-table:: Floorplan from west to east
    :header-rows: 1
    :widths: 16 46 38

@@ -76,3 +76,8 @@ min = 115.0
 [[goal]]
 figure = "bench_latency_ns"
 max = 17.017
+
+# Outline at RTL freeze: 54% starting utilization, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 41000
