@@ -5,22 +5,23 @@ ROUTER := laypnr
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
+# Every step runs on a fixed thread count, so that its results repeat; no CPU list is fixed.
 THREADS ?= 8
-CORES ?= 0-7
-PINNED := taskset -c $(CORES)
 
 # Synthesis: $(1) netlist, $(2) log
 define synthesize
 	SYNTH_VT="$(SYNTH_VT)" RTL_FILES="$(abspath $(RTL_FILES))" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
 	SDC_FILE=$(abspath $(SDC_FUNC)) SYNTH_STAGES=$(abspath $(FLOW_DIR)/stages) \
 	SYNTH_REPORT=$(abspath $(FLOW_DIR)/synth_cells.txt) SYNTH_NETLIST=$(abspath $(1)) SYNTH_THREADS=$(THREADS) \
-	$(PINNED) $(SYNTHESIS) tools/synth.tcl > $(2) 2>&1
+	$(SYNTHESIS) tools/synth.tcl > $(2) 2>&1
 endef
 
-# A layout stage: $(1) script, $(2) input (netlist or a DEF in FLOW_DIR), $(3) log
+# A layout stage: $(1) script, $(2) input (netlist or a DEF in FLOW_DIR), $(3) log. The stages call
+# the router's own commands only through the hooks in tools/hooks.
+ROUTER_HOOKS := $(abspath tools/hooks)
 define route_stage
 	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=$(2) \
-	SDC_FILE=$(abspath $(SDC_FUNC)) $(PINNED) $(ROUTER) -exit $(1) > $(3) 2>&1
+	HOOK_DIR=$(ROUTER_HOOKS) SDC_FILE=$(abspath $(SDC_FUNC)) $(ROUTER) -exit $(1) > $(3) 2>&1
 endef
 
 # Equivalence of a stage's netlist ($(1), Verilog) with the RTL, functional mode held by the scan
@@ -59,5 +60,5 @@ define prove_equivalence
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" \
 	  > $(realpath $(FLOW_DIR))/equivalence/job.yaml
-	cd $(realpath $(FLOW_DIR))/equivalence && $(PINNED) $(EQUIVALENCE) --config job.yaml > check.log 2>&1
+	cd $(realpath $(FLOW_DIR))/equivalence && $(EQUIVALENCE) --config job.yaml > check.log 2>&1
 endef
