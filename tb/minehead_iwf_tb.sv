@@ -1221,7 +1221,7 @@ class minehead_bench;
     finish_checks();
   endtask
 
-  // catchup: bursts of losses, the end of a catch-up, losses during a fill, far jumps
+  // catchup: bursts of losses, the end of a catch-up, losses during a fill, far jumps, resyncs against disables
   task burst_loss(input int f, input int count);
     int x;
     int depth;
@@ -1281,8 +1281,121 @@ class minehead_bench;
     expect_played("catch-up end", f, 122, 0);
   endtask
 
+  // A resynchronization against a disable of its flow. The flow holds 14 segments and has had seven
+  // far jumps, and its disable lands at `step` cycles against the eighth, from before its lookup to
+  // after the walk over the old window. FLOW_STATUS and an enable then alternate back to back. Once
+  // flushing reads 0 it stays 0 and the enable is taken, and a taken enable finds the flow's segments
+  // free. With hold_flush a stream of short headers can hold the disable's flush back.
+  int resync_met_disable;
+  int resync_dropped;
+  int flush_seen_high;
+
+  task resync_meets_disable(input int f, input int step, input bit hold_flush);
+    int tracked[6];
+    logic [31:0] count_before[6];
+    logic [31:0] count_after[6];
+    logic [31:0] data;
+    logic [31:0] enable_word;
+    bit error;
+    bit aborted;
+    bit ended;
+    bit taken;
+    int resynced;
+    int others_held;
+    int b;
+    tracked = '{EV_ACCEPTED, EV_AHEAD, EV_UNKNOWN_LABEL, EV_DISABLED_FLOW, EV_RESYNC, EV_FLUSHED};
+    b = 1000 + 211 * step;
+    if (!model.flows[f].enabled)
+      flow_enable(f, 15);
+    for (int i = 0; i < 14; i++)
+      queue_packet(f, b + i, 0);
+    wait_drained();
+    for (int i = 0; i < RESYNC_RUN - 1; i++)
+      queue_packet(f, b + 20000 + i, 0);
+    wait_drained();
+    foreach (tracked[k])
+      reg_read(ADDRESS_COUNTER + 12'(4 * tracked[k]), count_before[k]);
+    if (hold_flush) begin
+      stream_on = 1;
+      fork
+        short_packet_stream();
+      join_none
+    end
+
+    // The eighth far jump against the disable, then reads and enables until one is taken
+    enable_word = {1'b1, 3'b000, 4'd15, 4'b0000, model.flows[f].label};
+    ended = 0;
+    taken = 0;
+    fork
+      begin
+        cycles(step);
+        queue_packet(f, b + 20000 + RESYNC_RUN - 1, 0);
+      end
+      begin
+        apb_hold = 1;
+        reg_write(ADDRESS_CONFIG + 12'(4 * f), {1'b0, 3'b000, 4'd15, 4'b0000, model.flows[f].label});
+        for (int r = 0; r < 24 && !taken; r++) begin
+          if (hold_flush && r == 4)
+            stream_on = 0;
+          apb_hold = 1;
+          reg_read(ADDRESS_FLOW_STATUS + 12'(4 * f), data);
+          if (data[26]) begin
+            flush_seen_high++;
+            if (ended)
+              bench_error($sformatf("flow %0d shows flushing again at read %0d after a disable at step %0d", f, r,
+                                    step));
+          end
+          ended = ended || !data[26];
+          apb_hold = (r < 23);
+          apb_access(1'b1, ADDRESS_CONFIG + 12'(4 * f), enable_word, data, error, aborted);
+          taken = !error;
+          if (error && ended)
+            bench_error($sformatf("flow %0d: enable refused after FLOW_STATUS showed its flush over (step %0d)", f,
+                                  step));
+        end
+        apb_hold = 0;
+        apb_chained = 0;
+        pins.apb_psel = 1'b0;
+        pins.apb_penable = 1'b0;
+      end
+    join
+    stream_on = 0;
+    if (!taken)
+      bench_error($sformatf("flow %0d: no enable taken within 24 tries after a disable at step %0d", f, step));
+    others_held = model.held_total() - model.flows[f].held();
+    reg_expect(ADDRESS_STATUS, 32'(SEGMENT_COUNT - others_held), 32'h1FF, "pool when the enable is taken");
+    reg_expect(ADDRESS_FLOW_STATUS + 12'(4 * f), 32'h0, 32'hFFFF_0000, "a flow enabled again has no base");
+    wait_tx_empty();
+    cycles(100);
+
+    // Either the eighth packet resynchronized the flow and its own segment was flushed with the disable,
+    // or it came after the disable and was dropped
+    foreach (tracked[k]) begin
+      reg_read(ADDRESS_COUNTER + 12'(4 * tracked[k]), count_after[k]);
+      count_after[k] -= count_before[k];
+    end
+    resynced = count_after[4];
+    if (resynced > 1 || count_after[0] != resynced || count_after[1] != 0 ||
+        count_after[2] + count_after[3] != 1 - resynced || count_after[5] != 14 + resynced)
+      bench_error($sformatf({"resync against a disable at step %0d: %0d accepted, %0d ahead, %0d label drops, ",
+                             "%0d resyncs, %0d flushed"}, step, count_after[0], count_after[1],
+                            count_after[2] + count_after[3], count_after[4], count_after[5]));
+    model.disable_flow(f);
+    if (resynced == 0) begin
+      model.expected_counter[EV_ACCEPTED]--;
+      model.expected_counter[EV_RESYNC]--;
+      model.expected_counter[EV_FLUSHED]--;
+      model.disabled_drops++;
+      resync_dropped++;
+    end else begin
+      resync_met_disable++;
+    end
+    model.enable_flow(f, model.flows[f].label, 15);
+  endtask
+
   task run_catchup();
     int x;
+    int sweep_flows[6] = '{0, 12, 25, 38, 63, 7};
     start_run();
     flow_enable(0, 8);
     flow_enable(1, 15);
@@ -1377,6 +1490,20 @@ class minehead_bench;
     catchup_end(9);
     finish_checks();
     every_flow_restart();
+    finish_checks();
+
+    // A resynchronization against a disable, at every offset on one flow and at some on others
+    resync_met_disable = 0;
+    resync_dropped = 0;
+    flush_seen_high = 0;
+    for (int step = 0; step < 32; step++)
+      resync_meets_disable(3, step, step % 2);
+    foreach (sweep_flows[k])
+      resync_meets_disable(sweep_flows[k] % flows_present, $urandom_range(31), k % 2);
+    $display("catchup: %0d resyncs met a disable, %0d eighth packets came after it, flushing read high %0d times",
+             resync_met_disable, resync_dropped, flush_seen_high);
+    if (resync_met_disable == 0 || resync_dropped == 0)
+      bench_error("the disables did not sweep across the eighth far packet");
     finish_checks();
   endtask
 
@@ -1765,7 +1892,211 @@ class minehead_bench;
     reg_write(ADDRESS_BOUND, 32'd1024);
   endtask
 
-  // apb: register map, refusals, a label write against a lookup, counters
+  // Register model for the APB patterns: the bound and the configuration of every flow
+  logic [15:0] shadow_bound;
+  logic [31:0] shadow_config[FLOW_LIMIT];
+  int shadow_disabled_at[FLOW_LIMIT];
+
+  function void shadow_reset();
+    shadow_bound = 16'd1024;
+    for (int f = 0; f < FLOW_LIMIT; f++) begin
+      shadow_config[f] = '0;
+      shadow_disabled_at[f] = -10;
+    end
+  endfunction
+
+  function int shadow_depth_sum();
+    int total;
+    total = 0;
+    for (int f = 0; f < FLOW_LIMIT; f++)
+      if (shadow_config[f][31])
+        total += int'(shadow_config[f][27:24]);
+    return total;
+  endfunction
+
+  // While psel is low the master may drive anything else, here writes that would change state
+  function void apb_idle_noise();
+    pins.apb_psel = 1'b0;
+    pins.apb_penable = 1'b0;
+    pins.apb_pwrite = 1'($urandom_range(1));
+    pins.apb_pwdata = $urandom;
+    case ($urandom_range(3))
+      0: pins.apb_paddr = ADDRESS_BOUND;
+      1: pins.apb_paddr = ADDRESS_CONFIG + 12'(4 * $urandom_range(17));
+      2: pins.apb_paddr = ADDRESS_ID;
+      default: pins.apb_paddr = 12'($urandom);
+    endcase
+  endfunction
+
+  function logic [11:0] pattern_address(input logic [11:0] last_address);
+    int f;
+    f = ($urandom_range(7) == 0) ? $urandom_range(FLOW_LIMIT - 1) : $urandom_range(17);
+    if ($urandom_range(9) < 4)
+      return last_address;
+    case ($urandom_range(11))
+      0: return ADDRESS_ID;
+      1, 2: return ADDRESS_BOUND;
+      3: return ADDRESS_STATUS;
+      4: return ADDRESS_COUNTER + 12'(4 * $urandom_range(EVENT_COUNT - 1));
+      5, 6, 7: return ADDRESS_CONFIG + 12'(4 * f);
+      8: return ADDRESS_FLOW_STATUS + 12'(4 * f);
+      9: return 12'h800 + 12'(256 * $urandom_range(2)) + 12'(4 * f);
+      10: return 12'($urandom) & 12'hFFC;
+      default: return 12'($urandom) | 12'($urandom_range(1, 3));
+    endcase
+  endfunction
+
+  // Outcome of access `index` by the register map, and the model's update. An enable right after a
+  // disable of its flow may find the flush running, so there either outcome stands.
+  function void pattern_outcome(input int index, input bit write, input logic [11:0] address,
+                                input logic [31:0] data, output bit error, output logic [31:0] read_data,
+                                output bit either);
+    int f;
+    int depth;
+    f = int'(address[7:2]);
+    error = 1;
+    read_data = '0;
+    either = 0;
+    if (address[1:0] != 2'd0)
+      return;
+    case (address[11:8])
+      4'h0: begin
+        if (address[7:2] == 6'd1) begin
+          error = 0;
+          if (write)
+            shadow_bound = data[15:0];
+          else
+            read_data = {16'd0, shadow_bound};
+        end else if (!write) begin
+          if (address[7:2] == 6'd0) begin
+            error = 0;
+            read_data = ID_VALUE;
+          end else if (address[7:2] == 6'd2) begin
+            error = 0;
+            read_data = (32'(shadow_depth_sum()) << 16) | 32'(SEGMENT_COUNT);
+          end else if (address[7:6] == 2'd1) begin
+            error = 0;
+          end
+        end
+      end
+      4'h4: begin
+        if (f >= flows_present)
+          return;
+        error = 0;
+        if (!write) begin
+          read_data = shadow_config[f];
+        end else if (!data[31]) begin
+          if (shadow_config[f][31])
+            shadow_disabled_at[f] = index;
+          shadow_config[f][31] = 1'b0;
+        end else begin
+          depth = int'(data[27:24]);
+          if (shadow_config[f][31] || depth == 0 || shadow_depth_sum() + depth > 240) begin
+            error = 1;
+          end else begin
+            either = (index - shadow_disabled_at[f] <= 2);
+            shadow_config[f] = {1'b1, 3'd0, data[27:24], 4'd0, data[19:0]};
+          end
+        end
+      end
+      4'h6, 4'h8, 4'h9, 4'hA: begin
+        if (!write && f < flows_present)
+          error = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Random APB3 transfers over the register map. Each follows the one before with psel held high, or
+  // after one to five idle cycles with paddr, pwrite and pwdata moving. Reads, pslverr and read data
+  // are checked on every transfer, writes through the reads that follow them.
+  task apb_patterns(input int transfers);
+    logic [11:0] address;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    logic [31:0] expected_data;
+    logic [31:0] previous;
+    bit write;
+    bit error;
+    bit expected_error;
+    bit either;
+    bit aborted;
+    int gap;
+    int next_gap;
+    int held;
+    int idle_runs;
+
+    shadow_reset();
+    address = ADDRESS_BOUND;
+    held = 0;
+    idle_runs = 0;
+    next_gap = 1;
+    for (int i = 0; i < transfers; i++) begin
+      gap = next_gap;
+      if (i == transfers - 1)
+        next_gap = 1;
+      else if ($urandom_range(9) < 4)
+        next_gap = 0;
+      else if ($urandom_range(9) < 6)
+        next_gap = 1;
+      else
+        next_gap = $urandom_range(2, 5);
+      address = pattern_address(address);
+      write = ($urandom_range(9) < 5);
+      write_data = $urandom;
+      if (address[11:8] == 4'h4) begin
+        write_data[31] = ($urandom_range(9) < 6);
+        write_data[27:24] = ($urandom_range(7) == 0) ? 4'd0 : 4'($urandom_range(1, 15));
+      end
+      previous = shadow_config[address[7:2]];
+      apb_hold = (next_gap == 0);
+      apb_access(write, address, write_data, read_data, error, aborted);
+      pattern_outcome(i, write, address, write_data, expected_error, expected_data, either);
+      if (either && error) begin
+        shadow_config[address[7:2]] = previous;
+        expected_error = 1;
+      end
+      if (error != expected_error)
+        bench_error($sformatf("APB transfer %0d (%0s %03h, data %08h, after %0d idle cycles) ended with pslverr %0b",
+                              i, write ? "write" : "read", address, write_data, gap, error));
+      else if (error && read_data !== '0)
+        bench_error($sformatf("APB transfer %0d (%0s %03h) refused with read data %08h, expected 0", i,
+                              write ? "write" : "read", address, read_data));
+      else if (!write && !error && read_data !== expected_data)
+        bench_error($sformatf("APB transfer %0d (read %03h after %0d idle cycles) returned %08h, expected %08h", i,
+                              address, gap, read_data, expected_data));
+      if (gap == 0)
+        held++;
+
+      // Idle cycles with the bus moving
+      if (next_gap > 0) begin
+        apb_idle_noise();
+        repeat (next_gap - 1) begin
+          @(posedge pins.pclk);
+          #1;
+          apb_idle_noise();
+        end
+        if (next_gap > 1)
+          idle_runs++;
+      end
+    end
+
+    // Every register read back, then the flows left disabled and the bound at its reset value
+    reg_expect(ADDRESS_BOUND, {16'd0, shadow_bound}, '1, "bound after the APB patterns");
+    reg_expect(ADDRESS_STATUS, (32'(shadow_depth_sum()) << 16) | 32'(SEGMENT_COUNT), '1,
+               "status after the APB patterns");
+    for (int f = 0; f < flows_present; f++)
+      reg_expect(ADDRESS_CONFIG + 12'(4 * f), shadow_config[f], '1, "flow configuration after the APB patterns");
+    for (int f = 0; f < flows_present; f++)
+      if (shadow_config[f][31])
+        reg_write(ADDRESS_CONFIG + 12'(4 * f), 32'h0);
+    reg_write(ADDRESS_BOUND, 32'd1024);
+    reg_expect(ADDRESS_STATUS, 32'(SEGMENT_COUNT), '1, "status with the flows disabled again");
+    $display("apb: %0d random transfers, %0d with psel held from the one before, %0d after two or more idle cycles",
+             transfers, held, idle_runs);
+  endtask
+
+  // apb: register map, refusals, random transfer patterns, a label write against a lookup, counters
   task run_apb();
     logic [31:0] data;
     logic [11:0] unmapped[$];
@@ -1805,6 +2136,7 @@ class minehead_bench;
     reg_write(ADDRESS_AIS, 32'h0, 1);
     reg_write(ADDRESS_PLAYED, 32'h0, 1);
     back_to_back_access();
+    apb_patterns(240);
     every_flow_config();
 
     // Enable rules: depth 0, an enabled flow, the sum of depths
