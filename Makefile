@@ -20,7 +20,7 @@ include model/model.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: ci signoff own-checks all synth floorplan pins power scan global_place place cts global_route route finish gds spef ci-place early check-floorplan \
+.PHONY: ci signoff own-checks all synth floorplan pins power scan global_place place cts global_route route eco finish gds spef ci-place early check-floorplan \
         equivalence image clean-flow
 
 all: gds
@@ -35,44 +35,85 @@ place: $(FLOW_DIR)/3_3_place.def
 cts: $(FLOW_DIR)/4_1_cts.def
 global_route: $(FLOW_DIR)/5_1_global_route.def
 route: $(FLOW_DIR)/5_2_route.def
+eco: $(FLOW_DIR)/5_3_eco.def
 finish: $(FLOW_DIR)/6_final.def
 gds: $(FLOW_DIR)/6_final.gds
 spef: $(FLOW_DIR)/6_final.spef
 
-$(FLOW_DIR)/synth.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+# Stages follow the content of their inputs, not their dates. Each stage's stamp holds its settings and
+# a hash of its scripts, the constraints and the last stage's result, and is rewritten only when these
+# change, so a fresh checkout beside a kept build folder reruns only what changed.
+STAMP_DIR := $(FLOW_DIR)/stamps
+STAGE_COMMON := flow/load.tcl $(SDC_FUNC) tools/tools.mk $(wildcard tools/hooks/*.tcl)
+SETTINGS = threads=$(THREADS) vt=$(SYNTH_VT) parameters=$(RTL_PARAMETERS)
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) stage, $(2) its input files
+define stage_stamp
+$(STAMP_DIR)/$(1): $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ echo '$(SETTINGS)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk))
+$(eval $(call stage_stamp,floorplan,$(FLOW_DIR)/synth.v $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl))
+$(eval $(call stage_stamp,pins,$(FLOW_DIR)/2_1_floorplan.def $(STAGE_COMMON) flow/pins.tcl))
+$(eval $(call stage_stamp,power,$(FLOW_DIR)/2_2_pins.def $(STAGE_COMMON) flow/power.tcl))
+$(eval $(call stage_stamp,scan,$(FLOW_DIR)/2_3_power.def $(STAGE_COMMON) flow/scan_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_stamp,global_place,$(FLOW_DIR)/3_1_scan.def $(STAGE_COMMON) flow/global_place.tcl))
+$(eval $(call stage_stamp,place,$(FLOW_DIR)/3_2_global_place.def $(STAGE_COMMON) flow/detail_place.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,cts,$(FLOW_DIR)/3_3_place.def $(STAGE_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,global_route,$(FLOW_DIR)/4_1_cts.def $(STAGE_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,route,$(FLOW_DIR)/5_1_global_route.def $(STAGE_COMMON) flow/detail_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(STAGE_COMMON) flow/eco.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,finish,$(FLOW_DIR)/5_3_eco.def $(STAGE_COMMON) flow/finish.tcl))
+$(eval $(call stage_stamp,gds,$(FLOW_DIR)/6_final.def flow/stream.py))
+$(eval $(call stage_stamp,spef,$(FLOW_DIR)/6_final.def flow/extract.tcl))
+$(eval $(call stage_stamp,placed_netlist,$(FLOW_DIR)/3_2_global_place.def flow/write_netlist.tcl))
+
+$(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth
 	mkdir -p $(FLOW_DIR)
 	$(call synthesize,$@,$(FLOW_DIR)/1_synth.log)
 
-$(FLOW_DIR)/2_1_floorplan.def: $(FLOW_DIR)/synth.v flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl
+$(FLOW_DIR)/2_1_floorplan.def: $(STAMP_DIR)/floorplan
 	$(call route_stage,flow/floorplan.tcl,netlist,$(FLOW_DIR)/2_1_floorplan.log)
 
-$(FLOW_DIR)/2_2_pins.def: $(FLOW_DIR)/2_1_floorplan.def flow/pins.tcl
+$(FLOW_DIR)/2_2_pins.def: $(STAMP_DIR)/pins
 	$(call route_stage,flow/pins.tcl,2_1_floorplan.def,$(FLOW_DIR)/2_2_pins.log)
 
-$(FLOW_DIR)/2_3_power.def: $(FLOW_DIR)/2_2_pins.def flow/power.tcl
+$(FLOW_DIR)/2_3_power.def: $(STAMP_DIR)/power
 	$(call route_stage,flow/power.tcl,2_2_pins.def,$(FLOW_DIR)/2_3_power.log)
 
-$(FLOW_DIR)/3_1_scan.def: $(FLOW_DIR)/2_3_power.def flow/scan_place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_1_scan.def: $(STAMP_DIR)/scan
 	$(call route_stage,flow/scan_place.tcl,2_3_power.def,$(FLOW_DIR)/3_1_scan.log)
 
-$(FLOW_DIR)/3_2_global_place.def: $(FLOW_DIR)/3_1_scan.def flow/global_place.tcl
+$(FLOW_DIR)/3_2_global_place.def: $(STAMP_DIR)/global_place
 	$(call route_stage,flow/global_place.tcl,3_1_scan.def,$(FLOW_DIR)/3_2_global_place.log)
 
-$(FLOW_DIR)/3_3_place.def: $(FLOW_DIR)/3_2_global_place.def flow/detail_place.tcl
+$(FLOW_DIR)/3_3_place.def: $(STAMP_DIR)/place
 	$(call route_stage,flow/detail_place.tcl,3_2_global_place.def,$(FLOW_DIR)/3_3_place.log)
 
 # Trees and repair at the slow and fast corners
-$(FLOW_DIR)/4_1_cts.def: $(FLOW_DIR)/3_3_place.def flow/clock_tree.tcl flow/clock_nets.tcl
+$(FLOW_DIR)/4_1_cts.def: $(STAMP_DIR)/cts
 	CORNERS="slow fast" $(call route_stage,flow/clock_tree.tcl,3_3_place.def,$(FLOW_DIR)/4_1_cts.log)
 
-$(FLOW_DIR)/5_1_global_route.def: $(FLOW_DIR)/4_1_cts.def flow/global_route.tcl flow/clock_nets.tcl
+$(FLOW_DIR)/5_1_global_route.def: $(STAMP_DIR)/global_route
 	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/global_route.tcl,4_1_cts.def,$(FLOW_DIR)/5_1_global_route.log)
 
-$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_1_global_route.def flow/detail_route.tcl
+$(FLOW_DIR)/5_2_route.def: $(STAMP_DIR)/route
 	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/detail_route.tcl,5_1_global_route.def,$(FLOW_DIR)/5_2_route.log)
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_2_route.def flow/finish.tcl
-	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_2_route.def,$(FLOW_DIR)/6_final.log)
+# ECO on the routed database, ahead of fill
+$(FLOW_DIR)/5_3_eco.def: $(STAMP_DIR)/eco
+	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/eco.tcl,5_2_route.def,$(FLOW_DIR)/5_3_eco.log)
+
+$(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
+	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_3_eco.def,$(FLOW_DIR)/6_final.log)
+
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.def ;
 
 # The kit ships no layout of its SRAMs, so their cells stay empty in the GDS.
 STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -80,13 +121,13 @@ STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 STREAM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream.py
-	klayout -zz -rd def=$< -rd out=$@ -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+$(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/gds
+	klayout -zz -rd def=$(FLOW_DIR)/6_final.def -rd out=$@ -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd empty='fake(ram|regfile).*' \
 	  -r flow/stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1
 
-$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.def flow/extract.tcl
-	RESULTS_DIR=$(abspath $(FLOW_DIR)) $(PINNED) openroad -no_splash -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
+$(FLOW_DIR)/6_final.spef: $(STAMP_DIR)/spef
+	RESULTS_DIR=$(abspath $(FLOW_DIR)) openroad -no_splash -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
 
 # CI: the flow through global placement, held to its constraints, macros and supplies. A constraint
 # that matches nothing is only a warning when the SDC is read, so the log is searched for it.
@@ -146,8 +187,8 @@ check-floorplan: $(FLOW_DIR)/3_3_place.def
 	python3 scripts/check_floorplan $(FLOW_DIR)/3_3_place.def
 
 # The last netlist of the CI flow against the RTL
-$(FLOW_DIR)/3_2_global_place.v: $(FLOW_DIR)/3_2_global_place.def flow/write_netlist.tcl
-	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -exit flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1
+$(FLOW_DIR)/3_2_global_place.v: $(STAMP_DIR)/placed_netlist
+	NETLIST_DEF=$(FLOW_DIR)/3_2_global_place.def NETLIST_OUT=$@ openroad -exit flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1
 
 equivalence: $(FLOW_DIR)/3_2_global_place.v
 	$(call prove_equivalence,$(FLOW_DIR)/3_2_global_place.v)
@@ -157,13 +198,12 @@ image: $(FLOW_DIR)/6_final.def
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/stages
+	rm -rf $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/stages $(STAMP_DIR)
 
 # Hand-off views for chip integration: abstract, timing models a corner each, pin order and copies of the layout
 HANDOFF_DIR ?= build/handoff
-HANDOFF_CORES ?= 12-14
 HANDOFF_RUN = RESULTS_DIR=$(abspath $(FLOW_DIR)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) THREADS=3 \
-  SDC_FILE=$(abspath $(HANDOFF_DIR))/func_views.sdc taskset -c $(HANDOFF_CORES) openroad -no_splash -exit flow/handoff.tcl
+  SDC_FILE=$(abspath $(HANDOFF_DIR))/func_views.sdc openroad -no_splash -exit flow/handoff.tcl
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef \

@@ -78,6 +78,35 @@ set_input_delay {*}$apb_time -min 0 $scan_inputs
 set_output_delay {*}$apb_time -max 4000 [get_ports scan_out*]
 set_output_delay {*}$apb_time -min 0 [get_ports scan_out*]
 
+# With scan_en open in the layout flow, each scan input is timed against the tree whose chain it
+# starts, as in shift mode, so that hold repair sees it. The gate behind each scan input is opened for
+# this by a case on its other input, which scan_mode holds low here. Against pclk a chain into the
+# packet tree would be a crossing with no hold check. Setup on these paths belongs to shift mode's
+# 10 ns period, so it is false here.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+  foreach port [get_ports scan_in*] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {[get_full_name $other] ne [get_full_name $pin]} { set_case_analysis 1 $other }
+      }
+    }
+    set chain_clock ""
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+        if {![catch {get_property $clock_pin clocks} clocks] && [llength $clocks]} {
+          set chain_clock [get_name [lindex $clocks 0]]
+        }
+      }
+    }
+    if {$chain_clock ne ""} {
+      set chain_time [at_mean_arrival $chain_clock]
+      set_input_delay {*}$chain_time -max 4000 $port
+      set_input_delay {*}$chain_time -min 0 $port
+      set_false_path -setup -from $port
+    }
+  }
+}
+
 # Asynchronous resets
 # Each reset pin reaches only two-flop synchronizers, so it is bounded by the fastest clock it meets and has no hold check.
 set reset_inputs [get_ports {rst_pkt_n rst_odu_n presetn}]

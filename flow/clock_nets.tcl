@@ -107,6 +107,15 @@ proc trunk_nets {net} {
   }
 }
 
+# The packet tree's trunk keeps to M6 and M7, where the router can be told so
+proc keep_trunk_layers {} {
+  set ::hook_layer_nets {}
+  foreach net [trunk_nets [clock_root_net clk_pkt]] {
+    lappend ::hook_layer_nets [$net getName] M6-M7
+  }
+  hook net_layers
+}
+
 # Latest rising arrival at every sink of each tree, SRAM clock pins included: skew and insertion
 # delay, and how far each SRAM leads the registers that feed it
 proc report_clock_trees {} {

@@ -61,9 +61,9 @@ foreach entry $sram_clock_pins {
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [trunk_nets [clock_root_net clk_pkt]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
   puts "clock: trunk net [$net getName]"
 }
+keep_trunk_layers
 
 # Port budgets now count from the trees' mean arrival.
 set ::clock_tree_built 1

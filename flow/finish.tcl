@@ -1,4 +1,4 @@
-# Fillers in every row gap, the router's checks, and the final DEF and netlist
+# Fillers in every row gap, the routing checks, and the final DEF and netlist
 
 source $::env(FLOW_DIR)/load.tcl
 
@@ -16,7 +16,7 @@ check_placement
 
 check_antennas
 detailed_route -check_only -output_drc $results/6_final_drc.rpt
-check_wiring
+hook final_wiring
 
 write_def $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v

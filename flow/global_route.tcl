@@ -6,10 +6,7 @@ source $::env(FLOW_DIR)/clock_nets.tcl
 # RVT delay cells repair hold, as after the trees.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The packet tree's trunk keeps to M6 and M7.
-foreach net [trunk_nets [clock_root_net clk_pkt]] {
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
-}
+keep_trunk_layers
 
 # A tenth of each layer is kept back for the detailed router; the M9 straps' via stacks already
 # take a share of the horizontal tracks under them.

@@ -36,6 +36,20 @@ foreach corner $corners {
   }
 }
 
+# Hooks: commands of the router in use that other routers lack, kept with the tools. A stage that
+# calls one runs without it only where no hook folder is given.
+proc hook {name} {
+  if {![info exists ::env(HOOK_DIR)]} {
+    puts "hook: no hook folder, $name left out"
+    return
+  }
+  set file $::env(HOOK_DIR)/$name.tcl
+  if {![file exists $file]} {
+    error "hook: $file is missing"
+  }
+  uplevel #0 [list source $file]
+}
+
 # Design: the netlist before the floorplan, the last stage's DEF after it
 if {$::env(STAGE_INPUT) eq "netlist"} {
   read_verilog $results/synth.v
@@ -77,6 +91,9 @@ if {$::env(STAGE_INPUT) ne "netlist"} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_clk_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+  }
 }
 
 # Supplies of every cell, also of those that later stages add
@@ -86,4 +103,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # Signals on M2 to M7 (M1 holds the cell pins), M8 and M9 only for power
 if {$::env(STAGE_INPUT) ne "netlist"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Parasitics of the routed wires for the timer, through a SPEF that each corner reads
+proc read_routed_parasitics {name} {
+  global platform results corners
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $results/$name.spef
+    } else {
+      read_spef $results/$name.spef
+    }
+  }
 }

@@ -23,10 +23,14 @@ set east [concat clk_odu rst_odu_n odu_ready odu_valid odu_sos odu_ais odu_sof o
 # APB and scan, above the APB slave
 set north [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
   [bus apb_paddr 11 0] [bus apb_pwdata 31 0] [bus apb_prdata 31 0] \
-  scan_clk scan_mode scan_en [bus scan_in 15 0] [bus scan_out 15 0]]
+  scan_mode scan_en [bus scan_in 15 0] [bus scan_out 15 0]]
+
+# The scan clock stands alone at the north edge's west end, beside the packet tree's mux, so that the
+# largest tree gets the shortest scan clock branch.
+set north_west scan_clk
 
 # Every port must be in one list, once
-set listed [concat $west $east $north]
+set listed [concat $west $east $north $north_west]
 set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 if {[llength [lsort -unique $listed]] != [llength $listed]} {
   error "pins: a port is listed twice"
@@ -90,6 +94,8 @@ foreach inst [$block getInsts] {
 place_edge [lreverse $west] west [expr {$core_bottom + 1}] [expr {$core_top - 1}] {M4 M6}
 place_edge [lreverse $east] east [expr {$row_top + 2}] [expr {$core_top - 1}] {M4 M6}
 place_edge $north north $apb_west $apb_east {M5 M7}
+set core_left [expr {[$core xMin] / double($dbu)}]
+place_pin -pin_name $north_west -layer M7 -location [list [expr {$core_left + 1.5}] $die_height] -force_to_die_boundary
 
 # Tree roots
 # Each clock tree starts at the mux behind its functional clock pin, so the mux is fixed beside that pin
@@ -142,11 +148,10 @@ proc place_beside {inst x y} {
   $inst setOrient [$best getOrient]
   $inst setLocation $location_x [$box yMin]
   $inst setPlacementStatus FIRM
-  puts [format "pins: root %s of %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+  puts [format "pins: %s (%s) fixed at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$location_x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 foreach port {clk_pkt clk_odu pclk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -155,6 +160,35 @@ foreach port {clk_pkt clk_odu pclk} {
   set x [expr {max($core_left + 1.08, min($pin_x, $core_right - 2.16))}]
   set y [expr {max($core_bottom, min($pin_y, $core_top - 0.54))}]
   place_beside [root_mux $port] $x $y
+}
+
+# Scan clock branches
+# scan_clk drives both scan inputs of each root mux through a buffered branch of its own, so that the
+# long run to the east mux does not slow the edge at the others. The branch runs along the top rows
+# from the pin, with a buffer at the middle of each stretch of at most 55 um, the last one nearest the mux.
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set branch_y [expr {$core_top - 1.62}]
+foreach {port branch} {clk_pkt pkt clk_odu odu pclk apb} {
+  set mux [root_mux $port]
+  set load_pins {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] eq $scan_clk_net} { lappend load_pins [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"] }
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  set mux_x [expr {$mux_x / double($dbu)}]
+  set length [expr {abs($mux_x - $pin_x)}]
+  set count [expr {max(1, int(ceil($length / 55.0)))}]
+  for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+    set x [expr {$pin_x + ($i + 0.5) * ($mux_x - $pin_x) / $count}]
+    set name scan_clk_${branch}_$i
+    set buffer [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $load_pins \
+      -buffer_name $name -net_name ${name}_net -location [list $x $branch_y]]]
+    place_beside [$block findInst $buffer] $x $branch_y
+    set load_pins [get_pins $buffer/A]
+  }
+  puts [format "pins: scan clock branch to %s, %.1f um, %d buffers" [$mux getName] $length $count]
 }
 
 write_def $results/2_2_pins.def

@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$buffered && [llength [$net getITerms]] == 1} continue
   set port [$bterm getName]
-  if {$port in {clk_pkt clk_odu pclk}} {
+  if {$port in {clk_pkt clk_odu pclk scan_clk}} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] \
       -buffer_name ${port}_buffer -net_name ${port}_root
   } else {
