@@ -97,3 +97,56 @@ reason = "no register has a field in write-data bits 23:20 or 30:28 (the interfa
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge takes each access in its setup phase and ends it with apb_pready, which the master samples in the access phase, so the slave needs no penable"
+
+# Faults of the project's own checks. Each build writes a damaged copy under build/faults/, and the
+# command checks that copy once it exists, else the flow's own file, so the clean run passes.
+
+[[fault]]
+name = "hold_chain"
+build = "python3 tests/cases/hold_chain.py"
+command = "def=build/faults/hold_chain/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/hold_report $def build/flow/6_final.spef"
+says = "hold_report: hold-repair cells take"
+needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name = "clock_early_tap"
+build = "python3 tests/cases/clock_early_tap.py"
+command = "def=build/faults/clock_early_tap/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/clock_report $def build/flow/6_final.spef"
+says = "clock_report: clk_pkt skew"
+needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/cases/slvt_swap.py"
+command = "def=build/faults/slvt_swap/6_final.def; test -f $def || def=build/flow/6_final.def; python3 scripts/cell_report build/flow/2_1_floorplan.def $def"
+says = "FAIL  slvt_share"
+needs = ["build/flow/2_1_floorplan.def", "build/flow/6_final.def"]
+
+[[fault]]
+name = "core_cut"
+build = "python3 tests/cases/core_cut.py"
+command = "def=build/faults/core_cut/2_1_floorplan.def; test -f $def || def=build/flow/2_1_floorplan.def; python3 scripts/cell_report $def build/flow/6_final.def"
+says = "FAIL  start_utilization"
+needs = ["build/flow/2_1_floorplan.def", "build/flow/6_final.def"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/cases/macro_turned.py"
+command = "def=build/faults/macro_turned/3_3_place.def; test -f $def || def=build/flow/3_3_place.def; python3 scripts/check_floorplan $def"
+says = "FAIL  macro orientation"
+needs = ["build/flow/3_3_place.def"]
+
+[[fault]]
+name = "scan_cut"
+build = "python3 tests/cases/scan_cut.py"
+command = "netlist=build/faults/scan_cut/6_final.v; test -f $netlist || netlist=build/flow/6_final.v; make -f tools/sim.mk scan-shift SCAN_NETLIST=$netlist SCAN_DIR=build/faults/scan_cut/sim SCAN_RECORD=build/flow/3_1_scan.log"
+says = "scan shift: 15 passed, 1 failed"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "reset_dropped"
+build = "tclsh tests/cases/reset_dropped.tcl"
+command = "rtl=build/faults/reset_dropped/rtl; test -d $rtl || rtl=rtl; make -f tools/sim.mk xcheck XCHECK_RTL_DIR=$rtl XCHECK_DIR=build/faults/reset_dropped/sim"
+says = "odu_valid is x"
