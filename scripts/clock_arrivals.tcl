@@ -1,4 +1,5 @@
-# Latest rising arrival at every sink of the three functional trees, SRAM clock pins included
+# Latest rising arrival at every sink of the three trees, SRAM clock pins included. In shift mode each
+# tree carries its own copy of scan_clk, and arrivals count from the scan_clk pin.
 
 source scripts/load_layout.tcl
 
@@ -10,7 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-foreach clock {clk_pkt clk_odu pclk} {
+set tree_clocks [expr {$::env(REPORT_MODE) eq "shift" ? {scan_clk_pkt scan_clk_odu scan_clk_apb} : {clk_pkt clk_odu pclk}}]
+foreach clock $tree_clocks {
   set arrivals {}
   set macros 0
   foreach pin [concat [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] $macro_pins] {

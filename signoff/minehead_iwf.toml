@@ -104,7 +104,7 @@ reason = "the bridge takes each access in its setup phase and ends it with apb_p
 [[fault]]
 name = "hold_chain"
 build = "python3 tests/cases/hold_chain.py"
-command = "def=build/faults/hold_chain/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/hold_report $def build/flow/6_final.spef"
+command = "def=build/faults/hold_chain/6_final.def; test -f $def || def=build/flow/6_final.def; REPORT_MODES=func scripts/hold_report $def build/flow/6_final.spef"
 says = "hold_report: hold-repair cells take"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
@@ -112,7 +112,7 @@ release = true
 [[fault]]
 name = "clock_early_tap"
 build = "python3 tests/cases/clock_early_tap.py"
-command = "def=build/faults/clock_early_tap/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/clock_report $def build/flow/6_final.spef"
+command = "def=build/faults/clock_early_tap/6_final.def; test -f $def || def=build/flow/6_final.def; REPORT_MODES=func scripts/clock_report $def build/flow/6_final.spef"
 says = "clock_report: clk_pkt skew"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
