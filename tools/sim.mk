@@ -1,4 +1,5 @@
-# Simulator checks of the routed scan chains and of the RTL's resets, also run alone (make -f tools/sim.mk)
+# Simulator checks of the routed scan chains, the RTL's resets and its drop counters, also run alone
+# (make -f tools/sim.mk)
 
 SIMULATOR ?= poppy
 SIM_THREADS ?= 4
@@ -12,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck bench-assert
+.PHONY: scan-shift xcheck counter-race bench-assert
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -74,6 +75,33 @@ xcheck:
 	  echo "seed $$seed: $$(grep '^reset xcheck:' $$log)"; \
 	done; \
 	exit $$status
+
+# Drop counters against a flow disable
+COUNTER_DIR ?= build/counter_race
+COUNTER_RTL_DIR ?= rtl
+COUNTER_TIMEOUT ?= 60
+COUNTER_RTL = $(patsubst rtl/%,$(COUNTER_RTL_DIR)/%,$(RTL_FILES))
+
+# The run passes only if the simulator ends with 0 and the one result line counts no failure
+counter-race:
+	$(call kit_copies,$(COUNTER_DIR))
+	@log=$(COUNTER_DIR)/counter_race.log; \
+	timeout $(COUNTER_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(COUNTER_DIR)/cache -f tests/counter_race.f \
+	  -v $(COUNTER_DIR)/fakeram7_256x256.v -v $(COUNTER_DIR)/fakeram7_256x32.v $(COUNTER_DIR)/cell_names.v \
+	  $(COUNTER_RTL) --top counter_race_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	code=$$?; \
+	results=$$(grep -c '^counter race: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^counter race: [0-9]* passed, 0 failed$$' $$log; then \
+	  grep '^counter race:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^counter race:' $$log; \
+	  [ $$code -ne 124 ] || echo "counter-race: time-out after $(COUNTER_TIMEOUT) s"; \
+	  echo "counter-race: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
 
 # Bench with the RTL's assertions, in four states
 BENCH_DIR ?= build/bench_assert
