@@ -153,6 +153,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) counter-race || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
