@@ -505,7 +505,7 @@ Clocks and modes
    * - ``scan_clk``
      - 10 ns
      - 100 / 8 ps
-     - north pin
+     - north pin, west end
      - every flop in shift mode
 
 The three functional clocks are mutually asynchronous. There are two modes, functional
@@ -514,7 +514,19 @@ high). In shift mode a ``clock_mux`` at the root of each tree selects ``scan_clk
 three trees carry one clock. A chain never leaves its tree (14 chains on ``clk_pkt``, one
 on ``clk_odu`` and one on ``pclk``), because the trees' latency difference would appear as
 hold. Functional paths between trees are false in shift mode, since ``scan_en`` holds every
-scan flop on its scan input. ``clock_gate`` wraps the kit's integrated clock gate
+scan flop on its scan input.
+
+The ``scan_clk`` pin stands at the west end of the north edge, next to the packet tree's mux,
+and each root mux takes ``scan_clk`` through a buffered branch of its own. The packet branch
+is one buffer. The APB branch is one buffer over about 27 um, and the ODU branch runs about
+276 um along the top rows with six buffers, one at the middle of each stretch of at most
+55 um. So in shift mode each tree keeps the skew that it has in functional mode, and its
+insertion delay from the ``scan_clk`` pin is its functional insertion from the mux down plus
+its branch. The 80 ps skew and 350 ps insertion limits hold for each of the three shift-mode
+trees at SS. The trees are not balanced with each other in shift mode, and their spread is not
+a target, because no chain and no timed path leaves its tree in that mode.
+
+``clock_gate`` wraps the kit's integrated clock gate
 ``ICGx1_ASAP7_75t_L``, with its test enable on ``scan_en``. The block is full scan. Until
 the chains are stitched after synthesis, ``scan_out`` is driven low.
 
@@ -675,7 +687,8 @@ their hold cells. The macros take about 40% of the core, and the cells about a q
 the rest, which leaves the band room for the clock tree, buffering and hold repair.
 
 Packet pins spread over the west edge (about 0.4 um apart on M4 and M6), ODU pins over the
-east edge in the band, and APB and scan pins over the north edge above the APB slave.
+east edge in the band, and APB and scan pins over the north edge above the APB slave, except
+``scan_clk``, which stands at the north edge's west end (section Clocking).
 Signals route on M1 to M7. The power grid uses the cells' rails and M8 and M9 straps, with
 via stacks down to the rails and to the macros' M4 pins, and the block's supply pins are
 its M9 straps. Static IR drop is held to 3% per rail with the SRAM powers of section
@@ -964,3 +977,35 @@ sign-off run of the layout built from it passed, with coverage at 99.2% of lines
 branches, so no report called for a further RTL change. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit names that reason.
 Coverage runs in CI from the freeze on.
+
+
+ECOs
+----
+
+The last timing repairs of the flow run as a stage of their own, ``flow/eco.tcl`` (``make
+eco``), on the routed database ahead of fill. It extracts the routed wires, reads the
+parasitics at the slow and the fast corner, and passes the layout on unchanged if setup is
+met and hold has at least 5 ps. Our extraction read the worst hold 3.4 to 4.3 ps above the
+sign-off command's on two routed layouts, hence the 5 ps. Otherwise it repairs setup at the
+slow corner and hold at both, legalizes the new and resized cells, and routes the touched
+nets again, through the router's own repair on extracted wires where it has one, or else
+through one round of incremental global and detailed routing over every net whose pins
+changed or moved. ``ECO_SETUP_TARGET`` and ``ECO_HOLD_TARGET`` (ps) change the targets.
+
+A change after the release is made as an ECO on the frozen design, so that the released
+database still rebuilds from its own commit:
+
+* The frozen RTL, constraints and flow scripts stay as they are, and ``make gds`` keeps
+  rebuilding the released database from them.
+* The change itself is a script that starts from that database (``5_2_route.def``, or the
+  final DEF for a metal-only change) and writes a new one in a build folder of its own.
+* An RTL or testbench change is a patch in ``eco/`` that make applies to a copy of ``rtl/``
+  or ``tb/``. The copy is synthesized, and the changed registers' input cones are carried
+  into the database by the ECO script. Equivalence then compares the new database with the
+  patched RTL.
+* The ECO has its own sign-off configuration. It includes the same locked limits, names the
+  new database's files, lists the released database under ``[frozen]`` so that sign-off
+  counts what moved, and adds the ECO's own targets (for example, which cells and nets may
+  change).
+
+No change has been asked for since the release, so there is no ECO configuration yet.

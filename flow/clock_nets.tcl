@@ -107,11 +107,21 @@ proc trunk_nets {net} {
   }
 }
 
-# The packet tree's trunk keeps to M6 and M7, where the router can be told so
+# The packet tree's trunk and the scan clock's branches keep to M6 and M7, where the router can be
+# told so. The branches are constant in the flow's constraints, so nothing else keeps them off the
+# thin lower layers, whose resistance the ODU branch's 276 um would feel.
 proc keep_trunk_layers {} {
   set ::hook_layer_nets {}
   foreach net [trunk_nets [clock_root_net clk_pkt]] {
     lappend ::hook_layer_nets [$net getName] M6-M7
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_clk_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend ::hook_layer_nets [[$iterm getNet] getName] M6-M7
+      }
+    }
   }
   hook net_layers
 }

@@ -24,17 +24,26 @@ proc report_eco {when} {
   puts [format "eco: %-6s setup %.1f ps, hold %.1f ps, %d cells" $when $setup $hold $cells]
 }
 
-# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET); 0 unless asked
+# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET). Our extraction
+# read the worst hold 3.4 to 4.3 ps above sign-off's on two routed layouts, so hold is held to 5 ps.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
-set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5}]
 
 read_routed_parasitics 5_3_eco_before
 report_eco before
 lassign [worst_slacks] setup hold
 
-# A layout that meets both is passed on as it stands.
+# A layout that meets both is passed on as it stands. Where the router has its own repair on extracted
+# wires, that repair runs; else one round of repair, legalization and incremental routing stands in.
 if {$setup >= $setup_target && $hold >= $hold_target} {
   puts "eco: setup and hold met, nothing to repair"
+} elseif {[info exists ::env(HOOK_DIR)]} {
+  set ::hook_setup_margin $setup_target
+  set ::hook_hold_margin $hold_target
+  set ::hook_extraction_rules $platform/rcx_patterns.rules
+  hook routed_repair
+  read_routed_parasitics 5_3_eco_after
+  report_eco after
 } else {
   # Each cell's master and place, and each net's pins, so that the nets the repair touches can be rerouted
   set before_cells {}
@@ -52,7 +61,7 @@ if {$setup >= $setup_target && $hold >= $hold_target} {
   if {$setup < $setup_target} {
     repair_timing -setup -setup_margin $setup_target
   }
-  repair_timing -hold -hold_margin [expr {max(5, $hold_target)}]
+  repair_timing -hold -hold_margin $hold_target
   detailed_placement
   check_placement
 
@@ -86,16 +95,6 @@ if {$setup >= $setup_target && $hold >= $hold_target} {
 
   read_routed_parasitics 5_3_eco_after
   report_eco after
-  lassign [worst_slacks] setup hold
-
-  # What one round leaves goes to the router's own repair on extracted wires, where it has one.
-  if {$setup < $setup_target || $hold < $hold_target} {
-    set ::hook_hold_margin [expr {max(5, $hold_target)}]
-    set ::hook_extraction_rules $platform/rcx_patterns.rules
-    hook routed_repair
-    read_routed_parasitics 5_3_eco_after
-    report_eco final
-  }
 }
 
 report_clock_trees

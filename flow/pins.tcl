@@ -1,6 +1,7 @@
 # Pin order: each edge lists its ports in order, west and east from north to south, north from west to east
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/fixed_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -106,50 +107,6 @@ proc root_mux {port} {
     if {[$iterm isInputSignal]} { return [$iterm getInst] }
   }
   error "pins: $port drives no clock mux"
-}
-
-proc place_beside {inst x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set target_x [expr {round($x * $dbu)}]
-  set target_y [expr {round($y * $dbu)}]
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set distance [expr {abs([$box yMin] - $target_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
-  }
-  set box [$best getBBox]
-  set site [[$best getSite] getWidth]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set location_x [expr {[$box xMin] + $site * round(($target_x - [$box xMin]) / double($site))}]
-  set location_x [expr {max([$box xMin], min($location_x, [$box xMax] - $width))}]
-
-  # Step away from taps and other fixed cells
-  set step [expr {$location_x > ([$box xMin] + [$box xMax]) / 2 ? -$site : $site}]
-  while 1 {
-    set clear 1
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
-      set other_box [$other getBBox]
-      if {[$other_box xMin] < $location_x + $width && $location_x < [$other_box xMax]
-          && [$other_box yMin] < [$box yMin] + $height && [$box yMin] < [$other_box yMax]} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} break
-    incr location_x $step
-  }
-  $inst setOrient [$best getOrient]
-  $inst setLocation $location_x [$box yMin]
-  $inst setPlacementStatus FIRM
-  puts [format "pins: %s (%s) fixed at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$location_x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 set core_right [expr {[$core xMax] / double($dbu)}]

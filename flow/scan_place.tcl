@@ -41,5 +41,28 @@ foreach bterm [$block getBTerms] {
   puts "scan: buffer on port $port"
 }
 
+# Output port buffers
+# Each one stands beside its pin, so the wire from the buffer to the pin stays short. A long one would be
+# counted only in part by the block's timing models, whose load axis leaves the port's own wire out.
+source $::env(FLOW_DIR)/fixed_cells.tcl
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan: output [$bterm getName] has no buffer of its own"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set x [expr {max([$core xMin] / double($dbu), min($x, [$core xMax] / double($dbu) - 1.0))}]
+  set y [expr {max([$core yMin] / double($dbu), min($y, [$core yMax] / double($dbu) - 0.27))}]
+  place_beside $driver $x $y
+}
+
 global_connect
 write_def $results/3_1_scan.def
