@@ -150,3 +150,12 @@ name = "reset_dropped"
 build = "tclsh tests/cases/reset_dropped.tcl"
 command = "rtl=build/faults/reset_dropped/rtl; test -d $rtl || rtl=rtl; make -f tools/sim.mk xcheck XCHECK_RTL_DIR=$rtl XCHECK_DIR=build/faults/reset_dropped/sim"
 says = "odu_valid is x"
+
+# Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
+[[rebuilt]]
+committed = "views/minehead_iwf.lef"
+built = "build/handoff/minehead_iwf.lef"
+
+[[rebuilt]]
+committed = "views/minehead_iwf_*.lib"
+built = "build/handoff/minehead_iwf_*.lib"
