@@ -151,7 +151,7 @@ own-checks: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	cat $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/hold_report.txt; \
 	exit $$status
 
-# SIGNOFF_ARGS passes options to the sign-off command, such as --release --record. The hand-off views
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release. The hand-off views
 # come first, since sign-off compares the committed ones with them. The project's own layout reports
 # run beside the command, and their output follows its verdict.
 SIGNOFF_ARGS ?=

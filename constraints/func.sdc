@@ -73,8 +73,10 @@ set_output_delay {*}$apb_time -min 0 $apb_outputs
 # Scan ports, north edge
 # They are constant here, since scan_mode gates them, but they keep the north edge's budget against pclk.
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$apb_time -max 4000 $scan_inputs
-set_input_delay {*}$apb_time -min 0 $scan_inputs
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  set_input_delay {*}$apb_time -max 4000 $scan_inputs
+  set_input_delay {*}$apb_time -min 0 $scan_inputs
+}
 set_output_delay {*}$apb_time -max 4000 [get_ports scan_out*]
 set_output_delay {*}$apb_time -min 0 [get_ports scan_out*]
 
@@ -98,12 +100,14 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
         }
       }
     }
-    if {$chain_clock ne ""} {
+    if {$chain_clock eq ""} {
+      set chain_time $apb_time
+    } else {
       set chain_time [at_mean_arrival $chain_clock]
-      set_input_delay {*}$chain_time -max 4000 $port
-      set_input_delay {*}$chain_time -min 0 $port
-      set_false_path -setup -from $port
     }
+    set_input_delay {*}$chain_time -max 4000 $port
+    set_input_delay {*}$chain_time -min 0 $port
+    set_false_path -setup -from $port
   }
 }
 

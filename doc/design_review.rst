@@ -184,6 +184,68 @@ Second round
        restart the window at the eighth, which is accepted.
      - ``catchup`` (far-late restart)
 
+Layout changes after the freeze
+-------------------------------
+
+The scan clock's branches, the fixed output buffers, the ECO stage and the constraint that
+times scan inputs in the layout flow were reviewed in the same way, on the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The ECO stage times hold with the slow and fast corners loaded together, and the port
+       budgets then count from another reference pin. ``pkt_tdata[253]`` into its input
+       register reads 17.6 ps of hold there, 9.0 ps with the fast corner alone and 6.6 ps
+       at sign-off, so a 5 ps target can pass a layout that misses sign-off.
+     - high
+     - Not fixed in release 1.0, which passes sign-off at +6.6 ps. The specification
+       (section ECOs) states the cause, and the README lists the open item.
+     - whole sign-off run of the release layout
+   * - L2
+     - ``constraints/shift.sdc`` holds ``scan_en`` at 1 on the port, which reaches the clock
+       gates' SE pins. Read in plain OpenSTA, 3,300 of 8,922 register clock pins then have
+       no rising arrival and ten scan outputs have no timed path.
+     - high
+     - The sign-off command times them, and so do our reports, which set the case on the
+       scan flops' SE pins. The hand-off SDC is unchanged in release 1.0; the integration
+       notes and the README say how to read it.
+     - ``scripts/clock_report`` and ``scripts/hold_report`` in shift mode
+   * - L3
+     - With ``scan_en`` open in the layout flow, each scan input got a second input delay
+       against its chain's clock, which OpenROAD's reading of the constraints refuses after
+       the trees are built.
+     - medium
+     - Each scan input gets exactly one input delay. The router built the same DEF with
+       the fix.
+     - a session in OpenROAD on the routed layout
+   * - L4
+     - The ECO stage printed its slack after repair but did not compare it with its
+       targets, so a repair that stopped short still wrote its DEF.
+     - low
+     - The stage stops the flow when setup or hold is under its target after repair.
+     - ``make eco``
+   * - L5
+     - The three scan clock trees spread over 150.6 ps at SS in shift mode, over 80 ps if
+       ``scan_clk`` counts as one domain.
+     - low
+     - None. No chain and no timed path leaves its tree in shift mode (8,881 flop-to-flop
+       scan links stay in their tree), so the spread is not a target (the specification,
+       section Clocking).
+     - ``scripts/clock_report``
+   * - L6
+     - The specification called each scan clock branch its own, but all three start at the
+       shared pin buffer.
+     - low
+     - The text says so.
+     - the specification, section Clocking
+
 The testbench has two known weaknesses:
 
 * The R6 path that drops the words of a cut segment after the reset, up to the next first

@@ -516,11 +516,11 @@ on ``clk_odu`` and one on ``pclk``), because the trees' latency difference would
 hold. Functional paths between trees are false in shift mode, since ``scan_en`` holds every
 scan flop on its scan input.
 
-The ``scan_clk`` pin stands at the west end of the north edge, next to the packet tree's mux,
-and each root mux takes ``scan_clk`` through a buffered branch of its own. The packet branch
-is one buffer. The APB branch is one buffer over about 27 um, and the ODU branch runs about
-276 um along the top rows with six buffers, one at the middle of each stretch of at most
-55 um. So in shift mode each tree keeps the skew that it has in functional mode, and its
+The ``scan_clk`` pin stands at the west end of the north edge, next to the packet tree's mux.
+Its pin buffer feeds one buffered branch to each root mux. The packet branch is one buffer
+beside its mux. The APB branch is one buffer over about 27 um, and the ODU branch runs about
+276 um along the top rows on M6 and M7 with six buffers, one at the middle of each stretch of
+at most 55 um. So in shift mode each tree keeps the skew that it has in functional mode, and its
 insertion delay from the ``scan_clk`` pin is its functional insertion from the mux down plus
 its branch. The 80 ps skew and 350 ps insertion limits hold for each of the three shift-mode
 trees at SS. The trees are not balanced with each other in shift mode, and their spread is not
@@ -985,8 +985,11 @@ ECOs
 The last timing repairs of the flow run as a stage of their own, ``flow/eco.tcl`` (``make
 eco``), on the routed database ahead of fill. It extracts the routed wires, reads the
 parasitics at the slow and the fast corner, and passes the layout on unchanged if setup is
-met and hold has at least 5 ps. Our extraction read the worst hold 3.4 to 4.3 ps above the
-sign-off command's on two routed layouts, hence the 5 ps. Otherwise it repairs setup at the
+met and hold has at least 5 ps. This session read the worst hold 3.4 to 6 ps above the
+sign-off command's on three routed layouts, hence the 5 ps. Most of that gap comes from the
+port budgets' reference pin, which moves when both corners are loaded in one session, so the
+input ports' hold reads about 8 ps high there. A stage that fails its targets after repair
+stops the flow. Otherwise it repairs setup at the
 slow corner and hold at both, legalizes the new and resized cells, and routes the touched
 nets again, through the router's own repair on extracted wires where it has one, or else
 through one round of incremental global and detailed routing over every net whose pins

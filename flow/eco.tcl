@@ -24,8 +24,9 @@ proc report_eco {when} {
   puts [format "eco: %-6s setup %.1f ps, hold %.1f ps, %d cells" $when $setup $hold $cells]
 }
 
-# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET). Our extraction
-# read the worst hold 3.4 to 4.3 ps above sign-off's on two routed layouts, so hold is held to 5 ps.
+# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET). This session
+# read the worst hold 3.4 to 6 ps above sign-off's on three routed layouts, so hold is held to 5 ps.
+# Most of the gap is the port budgets' reference pin, which moves with both corners loaded.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5}]
 
@@ -95,6 +96,12 @@ if {$setup >= $setup_target && $hold >= $hold_target} {
 
   read_routed_parasitics 5_3_eco_after
   report_eco after
+}
+
+# A repair that stops short of its targets stops the flow.
+lassign [worst_slacks] setup hold
+if {$setup < $setup_target || $hold < $hold_target} {
+  error [format "eco: setup %.1f ps and hold %.1f ps after repair, targets %s and %s ps" $setup $hold $setup_target $hold_target]
 }
 
 report_clock_trees
