@@ -13,8 +13,19 @@ trial 64 flows      125aa70 global route   +17      0     +12         0         
 trial 48 flows      125aa70 global route   +14      0     --          0         --    52,455       Trial sizing
 first full pass     e3e39c7 GDS, sign-off  +57 (s)  0 (s) +4 (s)      0         0 (s) 52,013 (s)   First full pass
 final layout        e3e39c7 GDS, PASS      +34 (s)  0 (s) +1.7 (s)    0         0 (s) 49,570 (s)   Sign-off of the first full pass
+flow_r2             e3e39c7 GDS, timing    +82 (s)  0 (s) -2.3 (s)    0         0     49,797       Closure on the full lock
+flow_r3             e3e39c7 GDS, timing    +43 (s)  0 (s) +2.8 (s)    0         0     49,770       Closure on the full lock
+flow_r5             e3e39c7 GDS, timing    +41 (s)  0 (s) -2.0 (s)    0         0     49,652       Closure on the full lock
+release             e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.0
 =================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
 
 Cell counts are placed standard cells. The first full pass has a standard-cell area of
 7,349 um2 and a core utilization of 56.6% (s); the final layout 7,215 um2 and 56.3% (s). The
 final layout's row comes from the sign-off run of commit 6617b60.
+
+The rows from ``flow_r2`` on are layouts of the flow changes recorded in Closure on the full
+lock, all from the frozen RTL. Their slack and hold come from ``signoff run --only
+slack,electrical``, their DRC count from the detailed router, and their cell count from the
+flow's own report after the ECO stage. Global routing left 16 to 22 gcell edges over the 10%
+of each layer that it keeps back, each with free tracks, so no edge overflowed its real
+capacity. The release row comes from the whole sign-off run of commit a2a2bba with ``--record``.

@@ -1,16 +1,16 @@
 name,figure,value
 minehead_iwf,bench_egress_gbps,115.212
 minehead_iwf,bench_latency_ns,14.956
-minehead_iwf,cell_area_um2,7214.53
+minehead_iwf,cell_area_um2,7315.66
 minehead_iwf,core_area_um2,39121.6
 minehead_iwf,die_area_um2,40952.9
 minehead_iwf,excepted_endpoints,333
 minehead_iwf,exceptions,20
-minehead_iwf,hold_slack_ns,0.001726
+minehead_iwf,hold_slack_ns,0.006638
 minehead_iwf,max_delays_ns,0.941
 minehead_iwf,period_ns,0.941
-minehead_iwf,power_mw,68.2422
-minehead_iwf,setup_slack_ns,0.03407
+minehead_iwf,power_mw,68.1559
+minehead_iwf,setup_slack_ns,0.041104
 minehead_iwf,synth_cells,38721
 minehead_iwf,timed_endpoints,39320
-minehead_iwf,wire_length_um,503403
+minehead_iwf,wire_length_um,524241
