@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout that ``make gds`` builds from commit a2a2bba. Later commits change
-documents and records, and two constraint and ECO-stage edits after the design review of these
-changes. With those edits ``make gds`` built a byte-identical ``6_final.def`` (sha256
-``0c5d55cc...``), so every figure here holds for the release commit named in the README.
+Release 1.0 is commit 05c1826. Its layout is the one that ``make gds`` builds from commit
+a2a2bba: the commits between change documents and records, and two constraint and ECO-stage
+lines after the design review of these changes, with which ``make gds`` built a byte-identical
+``6_final.def`` (sha256 ``0c5d55cc...``).
 
 Clean checkout
 --------------
@@ -64,3 +64,24 @@ Against the record of commit 6617b60, the standard-cell area rose 1.4% (7,214.5 
 um2), with the scan clock's branches, the fixed output buffers and the ECO's 1,230 delay cells.
 Setup rose from +34.1 to +41.1 ps and the worst hold from +1.7 to +6.6 ps. Power fell from
 68.24 to 68.16 mW and wire length rose from 503,403 to 524,241 um.
+
+Release run
+-----------
+
+A fresh clone of commit 05c1826, with an empty ``HOME``, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 64 minutes. The flow rebuilt the same ``6_final.def``. The hand-off
+check, the own reports, the scan shift, the reset check and the twelve bench runs with
+assertions passed, and the drop-counter test failed as before (``counter race: 4 passed, 5
+failed``), so the target ended with an error. The sign-off command gave::
+
+    PASS  faults       7 of 7 items passed, 627 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The two release faults were caught too::
+
+    faults clock_early_tap pass the command exited with 1 and printed 'clock_report: clk_pkt skew'
+    faults hold_chain pass the command exited with 1 and printed 'hold_report: hold-repair cells take'
+
+Every recorded figure equalled ``runs/signoff.csv``. The verdict leaves the block not signed
+off, because the drop-counter test stands open in ``signoff/pending``.
