@@ -151,6 +151,12 @@ build = "tclsh tests/cases/reset_dropped.tcl"
 command = "rtl=build/faults/reset_dropped/rtl; test -d $rtl || rtl=rtl; make -f tools/sim.mk xcheck XCHECK_RTL_DIR=$rtl XCHECK_DIR=build/faults/reset_dropped/sim"
 says = "odu_valid is x"
 
+[[fault]]
+name = "scheduler_class3"
+patch = "tests/faults/scheduler_class3.patch"
+command = "make -f tools/sim.mk scheduler-class SCHEDULER_DIR=build/faults/scheduler_class3/sim"
+says = "scheduler class: 0 passed, 4 failed"
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
