@@ -1,5 +1,5 @@
-# Simulator checks of the routed scan chains, the RTL's resets and its drop counters, also run alone
-# (make -f tools/sim.mk)
+# Simulator checks of the routed scan chains, the RTL's resets, its drop counters and its scheduler,
+# also run alone (make -f tools/sim.mk)
 
 SIMULATOR ?= poppy
 SIM_THREADS ?= 4
@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race bench-assert
+.PHONY: scan-shift xcheck counter-race scheduler-class bench-assert
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -100,6 +100,32 @@ counter-race:
 	  grep '^counter race:' $$log; \
 	  [ $$code -ne 124 ] || echo "counter-race: time-out after $(COUNTER_TIMEOUT) s"; \
 	  echo "counter-race: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Scheduler's top class against a mapper stall
+SCHEDULER_DIR ?= build/scheduler_class
+SCHEDULER_RTL_DIR ?= rtl
+SCHEDULER_TIMEOUT ?= 60
+SCHEDULER_RTL = $(patsubst rtl/%,$(SCHEDULER_RTL_DIR)/%,$(RTL_FILES))
+
+scheduler-class:
+	$(call kit_copies,$(SCHEDULER_DIR))
+	@log=$(SCHEDULER_DIR)/scheduler_class.log; \
+	timeout $(SCHEDULER_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(SCHEDULER_DIR)/cache -f tests/scheduler_class.f \
+	  -v $(SCHEDULER_DIR)/fakeram7_256x256.v -v $(SCHEDULER_DIR)/fakeram7_256x32.v $(SCHEDULER_DIR)/cell_names.v \
+	  $(SCHEDULER_RTL) --top scheduler_class_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	code=$$?; \
+	results=$$(grep -c '^scheduler class: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^scheduler class: [0-9]* passed, 0 failed$$' $$log; then \
+	  grep '^PASS \|^scheduler class:' $$log; \
+	else \
+	  grep '^PASS \|^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^scheduler class:' $$log; \
+	  [ $$code -ne 124 ] || echo "scheduler-class: time-out after $(SCHEDULER_TIMEOUT) s"; \
+	  echo "scheduler-class: the simulator ended with $$code, $$results result lines in $$log"; \
 	  exit 1; \
 	fi
 
