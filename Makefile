@@ -68,7 +68,7 @@ $(eval $(call stage_stamp,place,$(FLOW_DIR)/3_2_global_place.def $(STAGE_COMMON)
 $(eval $(call stage_stamp,cts,$(FLOW_DIR)/3_3_place.def $(STAGE_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,global_route,$(FLOW_DIR)/4_1_cts.def $(STAGE_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,route,$(FLOW_DIR)/5_1_global_route.def $(STAGE_COMMON) flow/detail_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
-$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(STAGE_COMMON) flow/eco.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(STAGE_COMMON) flow/eco.tcl flow/eco_judge.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,finish,$(FLOW_DIR)/5_3_eco.def $(STAGE_COMMON) flow/finish.tcl))
 $(eval $(call stage_stamp,gds,$(FLOW_DIR)/6_final.def flow/stream.py))
 $(eval $(call stage_stamp,spef,$(FLOW_DIR)/6_final.def flow/extract.tcl))
@@ -106,14 +106,51 @@ $(FLOW_DIR)/5_1_global_route.def: $(STAMP_DIR)/global_route
 $(FLOW_DIR)/5_2_route.def: $(STAMP_DIR)/route
 	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/detail_route.tcl,5_1_global_route.def,$(FLOW_DIR)/5_2_route.log)
 
-# ECO on the routed database, ahead of fill
+# ECO on the routed database, ahead of fill. Each corner is judged in a session of its own, before the
+# repair to decide it and after it to accept the result. A result that misses a corner's target is
+# repaired again from the routed database with the shortfall added to the margins, in up to three
+# rounds; a layout that still misses is removed.
+ECO_CORNERS := slow typical fast
+ECO_SETUP_TARGET ?= 0
+ECO_HOLD_TARGET ?= 5
+ECO_JUDGED = $(foreach corner,$(ECO_CORNERS),$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$(corner).txt)
+
+# $(1) before or after, $(2) DEF, $(3) SPEF
+define eco_judge
+	for corner in $(ECO_CORNERS); do \
+	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$$corner.txt \
+	    $(call route_stage,flow/eco_judge.tcl,$(2),$(FLOW_DIR)/5_3_eco_$(1)_$$corner.log) || exit 1; \
+	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_$$corner.log; \
+	done
+endef
+
+# Shortfall of the judged corners against the targets, as "setup hold" in ps
+ECO_SHORTFALL = cat $(call ECO_JUDGED,after) | awk 'NF != 3 { exit 1 } \
+  { setup = max(setup, $(ECO_SETUP_TARGET) - $$2); hold = max(hold, $(ECO_HOLD_TARGET) - $$3); count++ } \
+  function max(a, b) { return a > b ? a : b } END { if (count != $(words $(ECO_CORNERS))) exit 1; printf "%.1f %.1f\n", setup, hold }'
+
 $(FLOW_DIR)/5_3_eco.def: $(STAMP_DIR)/eco
-	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/eco.tcl,5_2_route.def,$(FLOW_DIR)/5_3_eco.log)
+	rm -f $@ $(call ECO_JUDGED,before) $(call ECO_JUDGED,after)
+	$(call eco_judge,before,5_2_route.def,5_2_route.spef)
+	setup_extra=0; hold_extra=0; \
+	for round in 1 2 3; do \
+	  JUDGE_FILES="$(call ECO_JUDGED,before)" ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	    ECO_SETUP_EXTRA=$$setup_extra ECO_HOLD_EXTRA=$$hold_extra CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	    $(call route_stage,flow/eco.tcl,5_2_route.def,$(FLOW_DIR)/5_3_eco.log) || exit 1; \
+	  $(call eco_judge,after,5_3_eco.def,5_3_eco.spef); \
+	  shortfall=$$($(ECO_SHORTFALL)) || { echo "eco: the judged figures are unreadable"; mv $@ $@.failed; exit 1; }; \
+	  echo "eco: round $$round with extra margins $$setup_extra and $$hold_extra ps, shortfall $$shortfall ps"; \
+	  test "$$shortfall" = "0.0 0.0" && exit 0; \
+	  setup_extra=$$(echo "$$setup_extra $$shortfall" | awk '{ print $$1 + $$2 }'); \
+	  hold_extra=$$(echo "$$hold_extra $$shortfall" | awk '{ print $$1 + $$3 }'); \
+	done; \
+	echo "eco: the targets are still missed after three rounds"; mv $@ $@.failed; exit 1
 
 $(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
 	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_3_eco.def,$(FLOW_DIR)/6_final.log)
 
 $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.def ;
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.def ;
 
 # The kit ships no layout of its SRAMs, so their cells stay empty in the GDS.
 STREAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -24,23 +24,44 @@ proc report_eco {when} {
   puts [format "eco: %-6s setup %.1f ps, hold %.1f ps, %d cells" $when $setup $hold $cells]
 }
 
-# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET). This session
-# read the worst hold 3.4 to 6 ps above sign-off's on three routed layouts, so hold is held to 5 ps.
-# Most of the gap is the port budgets' reference pin, which moves with both corners loaded.
+# Slack that the ECO holds setup and hold to, in ps (ECO_SETUP_TARGET, ECO_HOLD_TARGET). Hold is held to
+# 5 ps, since sign-off read the worst hold 2.9 ps below the judge at FF on the release layout.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5}]
 
+# Each corner was judged in a session of its own (eco_judge.tcl), and those figures decide whether to
+# repair. The repair itself needs both corners loaded, where input ports read hold several ps high.
+# Where its result still missed a corner's judgement, make runs the stage again with the shortfall
+# added to the repair's margins (ECO_SETUP_EXTRA, ECO_HOLD_EXTRA).
+set judge_files [split [string trim $::env(JUDGE_FILES)]]
+if {![llength $judge_files]} {
+  error "eco: no corner was judged"
+}
+set judged_setup inf
+set judged_hold inf
+foreach file $judge_files {
+  set channel [open $file]
+  lassign [read $channel] corner corner_setup corner_hold
+  close $channel
+  puts [format "eco: judged at %s, setup %.1f ps, hold %.1f ps" $corner $corner_setup $corner_hold]
+  set judged_setup [expr {min($judged_setup, $corner_setup)}]
+  set judged_hold [expr {min($judged_hold, $corner_hold)}]
+}
+set setup_margin [expr {$setup_target + ([info exists ::env(ECO_SETUP_EXTRA)] ? $::env(ECO_SETUP_EXTRA) : 0)}]
+set hold_margin [expr {$hold_target + ([info exists ::env(ECO_HOLD_EXTRA)] ? $::env(ECO_HOLD_EXTRA) : 0)}]
+
+file delete -force $results/5_3_eco.spef
 read_routed_parasitics 5_3_eco_before
 report_eco before
-lassign [worst_slacks] setup hold
 
 # A layout that meets both is passed on as it stands. Where the router has its own repair on extracted
 # wires, that repair runs; else one round of repair, legalization and incremental routing stands in.
-if {$setup >= $setup_target && $hold >= $hold_target} {
+if {$judged_setup >= $setup_target && $judged_hold >= $hold_target} {
   puts "eco: setup and hold met, nothing to repair"
+  file copy -force $results/5_3_eco_before.spef $results/5_3_eco.spef
 } elseif {[info exists ::env(HOOK_DIR)]} {
-  set ::hook_setup_margin $setup_target
-  set ::hook_hold_margin $hold_target
+  set ::hook_setup_margin $setup_margin
+  set ::hook_hold_margin $hold_margin
   set ::hook_extraction_rules $platform/rcx_patterns.rules
   hook routed_repair
   read_routed_parasitics 5_3_eco_after
@@ -59,10 +80,10 @@ if {$setup >= $setup_target && $hold >= $hold_target} {
   }
 
   global_route -start_incremental
-  if {$setup < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target
+  if {$judged_setup < $setup_target || $setup_margin > $setup_target} {
+    repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin $hold_target
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement
 
@@ -98,10 +119,9 @@ if {$setup >= $setup_target && $hold >= $hold_target} {
   report_eco after
 }
 
-# A repair that stops short of its targets stops the flow.
-lassign [worst_slacks] setup hold
-if {$setup < $setup_target || $hold < $hold_target} {
-  error [format "eco: setup %.1f ps and hold %.1f ps after repair, targets %s and %s ps" $setup $hold $setup_target $hold_target]
+# The parasitics of the DEF that this stage writes, which the judges after it read
+if {![file exists $results/5_3_eco.spef]} {
+  file copy -force $results/5_3_eco_after.spef $results/5_3_eco.spef
 }
 
 report_clock_trees
