@@ -11,7 +11,16 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # Mode
 # Test mode selects the scan clock at the muxes, and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The case for scan_en goes on the scan flops' SE pins, not on the port. From the port it would also
+# hold the clock gates' SE pins at 1, and a timer then passes no rising edge through the kit's clock
+# gate, so the registers behind the gates would go untimed. The port's paths to the gates keep their
+# setup check, but scan_en does not change during shift, so they have no hold check.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+set_false_path -hold -from [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -93,7 +102,7 @@ foreach clock {scan_clk scan_clk_pkt scan_clk_odu scan_clk_apb} {
   }
 }
 
-# Scan enable and mode are held by case analysis, but keep the north edge's budget.
+# Scan enable and mode keep the north edge's budget, though the mode is held by case analysis.
 set_input_delay {*}$tree_time(scan_clk) -max 4000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$tree_time(scan_clk) -min 0 [get_ports {scan_en scan_mode}]
 

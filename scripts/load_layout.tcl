@@ -33,20 +33,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(REPORT_MODE).sdc
 set_propagated_clock [all_clocks]
 
-# scan_en holds every clock gate open in shift mode, but the timer passes no rising edge through the
-# kit's clock gate while its SE is held at 1, and the gated registers would go untimed. So the case is
-# set on the scan flops' SE pins alone, the gates' SE pins are left free, and the port's own paths,
-# which carry a constant in this mode, are false.
-if {$::env(REPORT_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set scan_enables {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend scan_enables "[$inst getName]/SE" }
-  }
-  set_case_analysis 1 [get_pins $scan_enables]
-}
-
 # Parasitics from the flow's extraction, extracted here, or estimated for a layout not yet routed
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
