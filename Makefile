@@ -47,14 +47,18 @@ STAMP_DIR := $(FLOW_DIR)/stamps
 STAGE_COMMON := flow/load.tcl $(SDC_FUNC) tools/tools.mk $(wildcard tools/hooks/*.tcl)
 SETTINGS = threads=$(THREADS) vt=$(SYNTH_VT) parameters=$(RTL_PARAMETERS)
 
+# Slack in ps that the ECO stage holds every corner to
+ECO_SETUP_TARGET ?= 0
+ECO_HOLD_TARGET ?= 5
+
 .PHONY: FORCE
 FORCE:
 
-# $(1) stage, $(2) its input files
+# $(1) stage, $(2) its input files, $(3) settings of that stage alone
 define stage_stamp
 $(STAMP_DIR)/$(1): $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ echo '$(SETTINGS)'; sha256sum $(2); } > $$@.new
+	@{ echo '$(strip $(SETTINGS) $(3))'; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -68,7 +72,7 @@ $(eval $(call stage_stamp,place,$(FLOW_DIR)/3_2_global_place.def $(STAGE_COMMON)
 $(eval $(call stage_stamp,cts,$(FLOW_DIR)/3_3_place.def $(STAGE_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,global_route,$(FLOW_DIR)/4_1_cts.def $(STAGE_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,route,$(FLOW_DIR)/5_1_global_route.def $(STAGE_COMMON) flow/detail_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
-$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(STAGE_COMMON) flow/eco.tcl flow/eco_judge.tcl flow/clock_nets.tcl flow/report_timing.tcl))
+$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(STAGE_COMMON) flow/eco.tcl flow/eco_judge.tcl flow/clock_nets.tcl flow/report_timing.tcl,eco_setup=$(ECO_SETUP_TARGET) eco_hold=$(ECO_HOLD_TARGET)))
 $(eval $(call stage_stamp,finish,$(FLOW_DIR)/5_3_eco.def $(STAGE_COMMON) flow/finish.tcl))
 $(eval $(call stage_stamp,gds,$(FLOW_DIR)/6_final.def flow/stream.py))
 $(eval $(call stage_stamp,spef,$(FLOW_DIR)/6_final.def flow/extract.tcl))
@@ -111,8 +115,6 @@ $(FLOW_DIR)/5_2_route.def: $(STAMP_DIR)/route
 # repaired again from the routed database with the shortfall added to the margins, in up to three
 # rounds; a layout that still misses is removed.
 ECO_CORNERS := slow typical fast
-ECO_SETUP_TARGET ?= 0
-ECO_HOLD_TARGET ?= 5
 ECO_JUDGED = $(foreach corner,$(ECO_CORNERS),$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$(corner).txt)
 
 # $(1) before or after, $(2) DEF, $(3) SPEF

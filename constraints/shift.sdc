@@ -14,13 +14,12 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # The case for scan_en goes on the scan flops' SE pins, not on the port. From the port it would also
 # hold the clock gates' SE pins at 1, and a timer then passes no rising edge through the kit's clock
-# gate, so the registers behind the gates would go untimed. The port's paths to the gates keep their
-# setup check, but scan_en does not change during shift, so they have no hold check.
+# gate, so the registers behind the gates would go untimed. The port itself is timed into the gates
+# like any other north-edge input.
 set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
 if {[llength $scan_flops]} {
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
-set_false_path -hold -from [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -85,7 +84,7 @@ foreach clock {scan_clk scan_clk_pkt scan_clk_odu scan_clk_apb} {
   set tree_outputs($clock) {}
 }
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] in [concat $resets scan_en scan_mode]} continue
+  if {[get_name $port] in [concat $resets scan_mode]} continue
   lappend tree_inputs([port_tree $port]) $port
 }
 foreach port [all_outputs] {
@@ -102,9 +101,9 @@ foreach clock {scan_clk scan_clk_pkt scan_clk_odu scan_clk_apb} {
   }
 }
 
-# Scan enable and mode keep the north edge's budget, though the mode is held by case analysis.
-set_input_delay {*}$tree_time(scan_clk) -max 4000 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$tree_time(scan_clk) -min 0 [get_ports {scan_en scan_mode}]
+# Scan mode is held by case analysis, but keeps the north edge's budget.
+set_input_delay {*}$tree_time(scan_clk) -max 4000 [get_ports scan_mode]
+set_input_delay {*}$tree_time(scan_clk) -min 0 [get_ports scan_mode]
 
 # Asynchronous resets
 # Each reset pin reaches only two-flop synchronizers, whose state shift mode does not use, so it is
