@@ -140,7 +140,7 @@ Second round
      - Every eligible flow gets an urgency class from its span, its depth and its
        catch-up, and the scheduler picks from the highest class, round-robin within it. A
        flow that falls behind rises above every flow that only holds its depth.
-     - ``mixed_rate`` (nothing lost)
+     - ``mixed_rate`` (nothing lost), ``make scheduler-class``
    * - S3
      - Jitter burst. A flow at depth 8 starts after 8 segments and then releases every
        ready base. It drains at the egress rate and from then on plays each segment as it
@@ -205,18 +205,23 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
        register reads 17.6 ps of hold there, 9.0 ps with the fast corner alone and 6.6 ps
        at sign-off, so a 5 ps target can pass a layout that misses sign-off.
      - high
-     - Not fixed in release 1.0, which passes sign-off at +6.6 ps. The specification
-       (section ECOs) states the cause, and the README lists the open item.
-     - whole sign-off run of the release layout
+     - Each corner is now judged in a session of its own, before the repair to decide it
+       and after it to accept the result. A corner that misses sends the stage back to the
+       routed database with the shortfall added to the repair's margins. On the release
+       layout the first round met every corner (9.5 ps of hold at FF) and gave the same DEF.
+     - ``make eco`` (judges' figures in its log)
    * - L2
-     - ``constraints/shift.sdc`` holds ``scan_en`` at 1 on the port, which reaches the clock
-       gates' SE pins. Read in plain OpenSTA, 3,300 of 8,922 register clock pins then have
-       no rising arrival and ten scan outputs have no timed path.
+     - ``constraints/shift.sdc`` held ``scan_en`` at 1 on the port, which reaches the clock
+       gates' SE pins. Read in plain OpenSTA, 3,306 endpoints then had no timed path (the
+       registers behind the gates and ten scan outputs).
      - high
-     - The sign-off command times them, and so do our reports, which set the case on the
-       scan flops' SE pins. The hand-off SDC is unchanged in release 1.0; the integration
-       notes and the README say how to read it.
-     - ``scripts/clock_report`` and ``scripts/hold_report`` in shift mode
+     - The case now goes on the scan flops' SE pins, the gates' SE pins stay free, and
+       ``scan_en`` is timed into the 176 gates with the north edge's budget against the
+       packet tree (hold +79 ps at FF). Plain OpenSTA now lists only the six reset
+       synchronizers' first stages as unconstrained, since their reset inputs have a maximum
+       delay and, by design, no hold check (also so before).
+     - an OpenSTA session on the release layout with the shift SDC; the sign-off command's
+       timing checks
    * - L3
      - With ``scan_en`` open in the layout flow, each scan input got a second input delay
        against its chain's clock, which OpenROAD's reading of the constraints refuses after
@@ -229,7 +234,8 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
      - The ECO stage printed its slack after repair but did not compare it with its
        targets, so a repair that stopped short still wrote its DEF.
      - low
-     - The stage stops the flow when setup or hold is under its target after repair.
+     - The stage stops the flow when setup or hold at a judged corner is still under its
+       target after three rounds of repair.
      - ``make eco``
    * - L5
      - The three scan clock trees spread over 150.6 ps at SS in shift mode, over 80 ps if
@@ -246,10 +252,15 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
      - The text says so.
      - the specification, section Clocking
 
-The testbench has two known weaknesses:
+The testbench has one known weakness. The R6 path that drops the words of a cut segment
+after the reset, up to the next first word, is not reached. At the minimum length of
+``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
+shorter pulse would reach it.
 
-* The R6 path that drops the words of a cut segment after the reset, up to the next first
-  word, is not reached. At the minimum length of ``rst_odu_n`` the remaining words of a cut
-  segment always fall inside the reset, so only a shorter pulse would reach it.
-* ``mixed_rate`` does not catch the removal of class 3 alone from the scheduler (S2). The
-  run still passes with only classes 0 to 2.
+The bench run ``mixed_rate`` does not catch the removal of class 3 alone from the scheduler
+(S2), and still passes with only classes 0 to 2. The directed test
+``tests/scheduler_class_tb.sv`` (``make scheduler-class``) covers it. A flow at span 15
+competes with 39 flows in class 2 after a mapper stall and then streams at 40.3 Gb/s, and a
+fourth case repeats the specification's catch-up example. All four cases pass on the RTL,
+and all four fail with class 3 removed (79 of 95 segments of the fast flow dropped as ahead
+and played as AIS), which a planted fault in the sign-off configuration repeats.

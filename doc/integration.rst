@@ -663,12 +663,13 @@ ECOs
 ----
 
 The last timing repair of the flow is its ECO stage, which runs on the routed database ahead
-of fill (the minehead-iwf specification, section ECOs). It passes a layout on unchanged when
-setup is met and hold has at least 5 ps on the flow's own extraction. On the release layout
-that extraction read the worst hold after routing as +2.3 ps, so the stage's repair added
-1,230 delay cells, resized 16 cells and routed the touched nets again. Hold then stood at
-+12.6 ps on the flow's extraction (ECO stage log ``build/flow/5_3_eco.log``) and at +6.6 ps
-at FF in the functional mode (s). The released views describe the layout after this stage.
+of fill (the minehead-iwf specification, section ECOs). It judges SS, TT and FF each in a
+session of its own and passes a layout on unchanged when setup is met and hold has at least
+5 ps at every corner. On the release layout the judges read the worst hold after routing as
+-1.6 ps at FF, so the stage's repair added 1,230 delay cells, resized 16 cells and routed the
+touched nets again. The judges then read +9.5 ps of hold at FF, +20.4 ps at TT and +35.1 ps
+at SS (ECO stage logs ``build/flow/5_3_eco*.log``), and the sign-off command read +6.6 ps at
+FF in the functional mode (s). The released views describe the layout after this stage.
 
 A change after the release is made as an ECO on the frozen database, so that ``make gds``
 still rebuilds the released layout from commit a2a2bba. The ECO starts from that database and
@@ -699,12 +700,10 @@ Open
 * The SRAM views are typical only, so every figure that passes through a macro is an
   estimate (section Typical-only SRAM views).
 * There is no timing model for the scan shift mode. The chip must time its scan paths to and
-  from the block flat, with the routed netlist, the parasitics and the shift constraints.
-  Read in plain OpenSTA, ``minehead_iwf_shift.sdc`` holds ``scan_en`` at 1 on the port, which
-  reaches the clock gates' SE pins, and the timer then passes no edge through them: 3,300
-  registers of the sequence unit get no clock. Set the case on the scan flops' SE pins
-  instead and leave the gates' SE pins free, as ``scripts/load_layout.tcl`` does. The sign-off
-  command times those registers on its own.
+  from the block flat, with the routed netlist, the parasitics and
+  ``minehead_iwf_shift.sdc``. That SDC holds ``scan_en`` at 1 on the scan flops' SE pins and
+  leaves the clock gates' SE pins free, so that plain OpenSTA clocks every register behind
+  the gates.
 * The constraints have no capture mode (``scan_mode`` high, ``scan_en`` low), in which the
   three trees carry ``scan_clk`` together and the paths between them are real.
 * The sign-off DRC fails only on rules that the kit's stock blocks keep, and it found no

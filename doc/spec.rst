@@ -530,6 +530,14 @@ a target, because no chain and no timed path leaves its tree in that mode.
 ``ICGx1_ASAP7_75t_L``, with its test enable on ``scan_en``. The block is full scan. Until
 the chains are stitched after synthesis, ``scan_out`` is driven low.
 
+The shift-mode constraints hold ``scan_en`` at 1 on the scan flops' SE pins, not on the port.
+Held at the port, the case would also reach the clock gates' SE pins, and OpenSTA passes no
+rising edge through the kit's clock gate while SE is held at 1, so about 3,300 registers
+behind the gates would have no clock. With the case on the flops, every register clock pin
+has its clock in plain OpenSTA. The port itself is then timed into the 176 clock gates, all
+on the packet tree, with the north edge's 4 ns budget against that tree. At FF its hold
+slack there is 79 ps, with no repair.
+
 
 Resets
 ------
@@ -983,17 +991,23 @@ ECOs
 ----
 
 The last timing repairs of the flow run as a stage of their own, ``flow/eco.tcl`` (``make
-eco``), on the routed database ahead of fill. It extracts the routed wires, reads the
-parasitics at the slow and the fast corner, and passes the layout on unchanged if setup is
-met and hold has at least 5 ps. This session read the worst hold 3.4 to 6 ps above the
-sign-off command's on three routed layouts, hence the 5 ps. Most of that gap comes from the
-port budgets' reference pin, which moves when both corners are loaded in one session, so the
-input ports' hold reads about 8 ps high there. A stage that fails its targets after repair
-stops the flow. Otherwise it repairs setup at the
-slow corner and hold at both, legalizes the new and resized cells, and routes the touched
-nets again, through the router's own repair on extracted wires where it has one, or else
-through one round of incremental global and detailed routing over every net whose pins
-changed or moved. ``ECO_SETUP_TARGET`` and ``ECO_HOLD_TARGET`` (ps) change the targets.
+eco``), on the routed database ahead of fill. Each of the SS, TT and FF corners is first
+judged in a session of its own (``flow/eco_judge.tcl``) on the routed wires' parasitics. If
+setup is met and hold has at least 5 ps at every corner, the layout is passed on unchanged.
+Otherwise the stage repairs setup at the slow corner and hold at both, legalizes the new and
+resized cells, and routes the touched nets again, through the router's own repair on
+extracted wires where it has one, or else through one round of incremental global and
+detailed routing over every net whose pins changed or moved. ``ECO_SETUP_TARGET`` and
+``ECO_HOLD_TARGET`` (ps) change the targets.
+
+The repair needs the slow and the fast corner loaded together, and there the port budgets
+count from another reference pin, so input ports read hold up to 8.6 ps higher than with
+one corner loaded. The result is therefore judged again one corner a session. A corner that
+misses its target sends the stage back to the routed database, with the shortfall added to
+the repair's margins, for at most three rounds, and a layout that still misses is set aside
+as ``5_3_eco.def.failed`` and stops the flow. The 5 ps hold target allows for the sign-off
+command, which read the worst hold of the release layout at 6.6 ps, 2.9 ps below the judge's
+9.5 ps at FF.
 
 A change after the release is made as an ECO on the frozen design, so that the released
 database still rebuilds from its own commit:
