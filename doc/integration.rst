@@ -17,8 +17,9 @@ east edge, and APB and scan pins on the north edge. The south edge has no pins.
    from the release layout of commit a2a2bba.
 
 Every figure below comes from the release layout, which ``make gds`` builds from commit
-a2a2bba, and which the whole sign-off run of that commit judged with SIGNOFF PASS (run record
-Closure on the full lock). A figure from that run's report is marked (s). A figure from the
+a2a2bba and from every later commit up to release 1.1. The whole sign-off runs of commits
+a2a2bba and beffabc judged it with SIGNOFF PASS and the same figures (run records Closure on
+the full lock and Release 1.1). A figure from their reports is marked (s). A figure from the
 project's own scripts on the same layout names the script, and one read from the layout's own
 files names the file. The tables are laid out so that a later run only replaces the numbers.
 
@@ -65,7 +66,7 @@ timing.
 The abstract and the three timing models are also kept in the repository, in ``views/``.
 ``make views`` copies them there from ``build/handoff`` once the check has passed, and
 sign-off compares the copies with the views that ``make handoff`` rebuilds, and found them
-equal (s). The copies in a checkout of commit a2a2bba are therefore those of the release
+equal (s). The copies in a checkout of release 1.0 or 1.1 are therefore those of the release
 layout.
 
 The timing models cover the functional mode only. Each one was written from the routed layout
@@ -88,7 +89,7 @@ which sets the reference of every port delay to the mean clock arrival at the bl
 registers (section Port budgets). A chip flow without that file must replace those lines with
 ``-clock`` and the mean arrivals of section Clock trees.
 
-.. list-table:: Results of the whole sign-off run of commit a2a2bba
+.. list-table:: Results of the whole sign-off runs of commits a2a2bba and beffabc
    :header-rows: 1
    :widths: 60 40
 
@@ -672,7 +673,7 @@ at SS (ECO stage logs ``build/flow/5_3_eco*.log``), and the sign-off command rea
 FF in the functional mode (s). The released views describe the layout after this stage.
 
 A change after the release is made as an ECO on the frozen database, so that ``make gds``
-still rebuilds the released layout from commit a2a2bba. The ECO starts from that database and
+still rebuilds the released layout from the release commit. The ECO starts from that database and
 writes a new one in a build folder of its own, and its own sign-off configuration holds it to
 the same limits and lists the released database as frozen, so that the cells and nets that
 moved are counted. The chip must then take every view from the ECO's database. No change has

@@ -17,6 +17,7 @@ flow_r2             e3e39c7 GDS, timing    +82 (s)  0 (s) -2.3 (s)    0         
 flow_r3             e3e39c7 GDS, timing    +43 (s)  0 (s) +2.8 (s)    0         0     49,770       Closure on the full lock
 flow_r5             e3e39c7 GDS, timing    +41 (s)  0 (s) -2.0 (s)    0         0     49,652       Closure on the full lock
 release             e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.0
+release 1.1         e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.1
 =================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
 
 Cell counts are placed standard cells. The first full pass has a standard-cell area of
@@ -28,4 +29,5 @@ lock, all from the frozen RTL. Their slack and hold come from ``signoff run --on
 slack,electrical``, their DRC count from the detailed router, and their cell count from the
 flow's own report after the ECO stage. Global routing left 16 to 22 gcell edges over the 10%
 of each layer that it keeps back, each with free tracks, so no edge overflowed its real
-capacity. The release row comes from the whole sign-off run of commit a2a2bba with ``--record``.
+capacity. The release row comes from the whole sign-off run of commit a2a2bba with ``--record``,
+and the release 1.1 row from that of commit beffabc, on the same layout.

@@ -12,5 +12,5 @@ minehead_iwf,period_ns,0.941
 minehead_iwf,power_mw,68.1559
 minehead_iwf,setup_slack_ns,0.041104
 minehead_iwf,synth_cells,38721
-minehead_iwf,timed_endpoints,39320
+minehead_iwf,timed_endpoints,39496
 minehead_iwf,wire_length_um,524241
