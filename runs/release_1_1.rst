@@ -98,3 +98,33 @@ Every recorded figure is that of release 1.0 but the count of timed endpoints, w
 the 176 clock-gate SE pins that ``scan_en`` now reaches in shift mode (39,320 to 39,496). The
 own checks passed with the figures of release 1.0, and the drop-counter test failed as before
 (``counter race: 4 passed, 5 failed``), so the target ended with an error.
+
+Release run in a clean checkout
+-------------------------------
+
+A fresh clone of commit 8c26851, with its own build folder and an empty ``HOME``, ran ``make
+signoff SIGNOFF_ARGS=--release`` in 55 minutes. The flow rebuilt ``6_final.def`` equal to the
+working build's, byte for byte, and the release run of the sign-off command passed with every
+planted fault caught and every figure equal to the record::
+
+    PASS  faults       8 of 8 items passed, 494 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+================= ==================================================================
+step              result
+================= ==================================================================
+flow to GDS       ``6_final.def`` equal to release 1.0's (sha256 ``0c5d55cc...``)
+hand-off views    ``check: 0 failures``, 514 port arcs within 0.84 ps at SS, TT, FF
+own reports       cell, clock and hold reports pass, with the figures of release 1.0
+scan shift        ``scan shift: 16 passed, 0 failed``
+four-state reset  ``reset xcheck: 10 passed, 0 failed`` for each of 8 seeds
+drop counters     ``counter race: 4 passed, 5 failed`` (open, see signoff/pending)
+scheduler class   ``scheduler class: 4 passed, 0 failed``
+bench assertions  12 of 12 runs pass
+sign-off command  SIGNOFF PASS, 31 checks
+================= ==================================================================
+
+The target ended with an error because of the drop-counter test alone, so the block is still
+not signed off. CI (``.ci/run`` in a fresh clone of commit beffabc, empty ``HOME``) passed in
+6 minutes.
