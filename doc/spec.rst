@@ -1009,6 +1009,11 @@ as ``5_3_eco.def.failed`` and stops the flow. The 5 ps hold target allows for th
 command, which read the worst hold of the release layout at 6.6 ps, 2.9 ps below the judge's
 9.5 ps at FF.
 
+The judges read the layout flow's constraints, which are the functional mode with ``scan_en``
+open, so the scan inputs' paths are judged against the functional trees. The shift mode itself,
+with ``scan_clk`` on all three trees, is not judged by the stage. Its hold is checked only by
+the sign-off command and by ``scripts/hold_report``.
+
 A change after the release is made as an ECO on the frozen design, so that the released
 database still rebuilds from its own commit:
 
