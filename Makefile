@@ -299,6 +299,18 @@ handoff: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $
 	grep "^check:" $(HANDOFF_DIR)/handoff_check.log || tail -20 $(HANDOFF_DIR)/handoff_check.log; \
 	test $$status -eq 0 && grep -qx "check: 0 failures" $(HANDOFF_DIR)/handoff_check.log
 
+# Hold between registers at FF against the slew that the chip's trees bring to the clock pins
+SLEW_DIR := build/clock_pin_slew
+
+.PHONY: clock-pin-slew
+clock-pin-slew: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+	mkdir -p $(SLEW_DIR)
+	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $(SLEW_DIR)/func.sdc
+	REPORT_DEF=$(FLOW_DIR)/6_final.def REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_CORNER=FF REPORT_MODE=func \
+	  REPORT_SDC=$(SLEW_DIR)/func.sdc openroad -no_splash -threads 4 -exit scripts/clock_pin_slew.tcl > $(SLEW_DIR)/clock_pin_slew.log 2>&1
+	grep '^slew' $(SLEW_DIR)/clock_pin_slew.log
+	test $$(grep -c '^slew' $(SLEW_DIR)/clock_pin_slew.log) -eq 4
+
 # Committed copies of the abstract and the timing models, which sign-off compares with the rebuilt ones
 VIEWS_DIR := views
 .PHONY: views

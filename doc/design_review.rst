@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed in two rounds by engineers who had no part in it, given only the
-requirements and the plan. They worked concrete cases through it, recomputed its budgets
-and reported only faults that they could show, each with its failing case. The plan was
+The plan was reviewed in two rounds, each given only the requirements and the plan.
+Concrete cases were worked through it and its budgets recomputed, and only faults that
+could be shown were reported, each with its failing case. The plan was
 then fixed, and the specification holds every fix below. Bench runs are named as in the
 specification, section Verification.
 
@@ -107,7 +107,8 @@ First round
      - major
      - The stage is budgeted at 735 ps, and its registers sit under one clock branch.
      - no bench run (layout). Placed timing at the slow corner: +54 ps with ideal clocks
-       after placement, and +34 ps in the sign-off run of the routed layout
+       after placement, +34 ps in the sign-off run of commit 6617b60, and +41.1 ps on the
+       release layout
 
 Second round
 ------------
@@ -202,8 +203,8 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
    * - L1
      - The ECO stage times hold with the slow and fast corners loaded together, and the port
        budgets then count from another reference pin. ``pkt_tdata[253]`` into its input
-       register reads 17.6 ps of hold there, 9.0 ps with the fast corner alone and 6.6 ps
-       at sign-off, so a 5 ps target can pass a layout that misses sign-off.
+       register reads 17.6 ps of hold there, 9.0 ps with the fast corner alone (both on the
+       final parasitics, ``6_final.spef``) and 6.6 ps at sign-off, so a 5 ps target can pass a layout that misses sign-off.
      - high
      - Each corner is now judged in a session of its own, before the repair to decide it
        and after it to accept the result. A corner that misses sends the stage back to the
@@ -243,19 +244,23 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
      - low
      - None. No chain and no timed path leaves its tree in shift mode (8,881 flop-to-flop
        scan links stay in their tree), so the spread is not a target (the specification,
-       section Clocking).
+       section Clocks and modes).
      - ``scripts/clock_report``
    * - L6
      - The specification called each scan clock branch its own, but all three start at the
        shared pin buffer.
      - low
      - The text says so.
-     - the specification, section Clocking
+     - the specification, section Clocks and modes
 
-The testbench has one known weakness. The R6 path that drops the words of a cut segment
+The testbench has two known weaknesses. The R6 path that drops the words of a cut segment
 after the reset, up to the next first word, is not reached. At the minimum length of
 ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
-shorter pulse would reach it.
+shorter pulse would reach it. The bench's scoreboard also checks the unknown-label count
+(counter 6) only as at least the model's count, and the disabled-flow count (counter 7) only
+in its sum with counter 6, so the bench passes both on the frozen RTL and with the drop-counter
+patch. Only the directed test ``tests/counter_race_tb.sv`` tells the two drops apart, and it
+fails on the frozen RTL (run record Drop-counter RTL patch).
 
 The bench run ``mixed_rate`` does not catch the removal of class 3 alone from the scheduler
 (S2), and still passes with only classes 0 to 2. The directed test

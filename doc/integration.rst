@@ -84,6 +84,16 @@ a ``BUFx4_ASAP7_75t_L`` that is fixed within about 3 um of its pin before placem
 model's load axis leaves the port's own wire out, so a buffer placed far from its pin would
 make the model fast.
 
+The models hold the port arcs only, so the chip's timing with them never sees a path inside
+the block. The block's worst hold, +6.6 ps at FF (s), is on a port path, which the models
+carry. Between registers the worst hold at FF is +12.7 ps, into a payload bank's ``wd_in``,
+and it stays at +12.7 ps with a slew of 0, 20, 40 or 60 ps at the three clock pins, since a
+pin's slew reaches both ends of every such path through the same root (``make
+clock-pin-slew``, plain OpenSTA on the release layout). A chip tree that also changes the
+block's clock arrivals by load or crosstalk is not covered by this, so we recommend one flat
+timing run of the chip at FF with each copy's routed netlist and parasitics before tape-out,
+as for the scan shift mode (section Open).
+
 Both constraint files source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``,
 which sets the reference of every port delay to the mean clock arrival at the block's
 registers (section Port budgets). A chip flow without that file must replace those lines with
@@ -269,8 +279,9 @@ the mean is taken from.
 
 The limits at SS are 80 ps of skew within each tree and 350 ps of insertion delay, in both
 modes. The ``clk_pkt`` tree has 8,358 sinks (11 of them SRAM clock pins), ``clk_odu`` 483
-(2 SRAM read clocks) and ``pclk`` 81. The sign-off run found the worst skew at TT to be
-43.0 ps and the worst clock-pin slew at TT 31.0 ps (s). In the last column the sign-off limit
+(2 SRAM read clocks) and ``pclk`` 81. The sign-off run gave 43.0 ps as the worst skew, with
+no corner named, which fits the SS figures above, and 31.0 ps as the worst clock-pin slew at
+TT (s). In the last column the sign-off limit
 is 5% of the period (47 ps on ``clk_pkt``, 56 ps on ``clk_odu``).
 
 In shift mode ``scan_clk`` reaches the registers of each tree through its pin buffer, that
@@ -679,6 +690,12 @@ the same limits and lists the released database as frozen, so that the cells and
 moved are counted. The chip must then take every view from the ECO's database. No change has
 been asked for since the release, so there is no ECO yet.
 
+The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``.
+``make eco-rtl`` applies it to a copy of the RTL and runs the drop-counter, scheduler, reset
+and bench checks there, and all of them pass (run record Drop-counter RTL patch). A synthesis
+of the patched copy changes the input cones of three registers of the sequence unit, about 21
+cells, so the ECO would be small. The released views still count as the frozen RTL does.
+
 
 Open
 ----
@@ -691,8 +708,8 @@ Open
   drop (counter 7) instead of an unknown label (counter 6). A packet whose flow is disabled
   in its decision cycle is counted as accepted and its segment as flushed (counters 1 and
   15), instead of as a disabled-flow drop. Software that reads these counters must allow for
-  both cases. The test stands as an open sign-off item, so the block is not signed off while
-  it fails.
+  both cases until the fix of section ECOs is taken. The test stands as an open sign-off
+  item, so the block is not signed off while it fails.
 * In shift mode the ODU tree's latest sink is 344.1 ps after the ``scan_clk`` pin at SS, 6 ps
   under the 350 ps insertion limit (``scripts/clock_report``). Its branch runs 276 um with
   six buffers, and moving its nets onto M6 and M7 changed the insertion by under 1 ps (run
@@ -711,4 +728,4 @@ Open
   marker there. It left 52,917 markers in 17 rules that stock blocks also break unjudged, and
   it ran on 87 of the die's 435 windows (s). The kit has no LVS deck, so LVS traced the GDS's
   metal and vias to the cells' pins without extracting devices (s).
-* The open items of the testbench are listed in the README, section Status.
+* The open items of the testbench are listed in the project overview, section Status.

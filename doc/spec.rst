@@ -96,7 +96,7 @@ from trial runs of the flow on the RTL of commit 125aa70 (run record Trial sizin
    * - 64
      - 50,540
      - 56,449
-     - not run
+     - 63,558
 
 Each flow costs about 620 placed cells. Four flows fewer than 48 take about 2,500 cells
 off the 52,455, so 44 flows come nearest 50,000 cells after the clock tree and repair, and
@@ -465,7 +465,7 @@ segment is counted once (counter 14), except at ``rst_pkt_n``, which clears the 
 Complete segments already in the FIFO are lost without a count. Note that at the minimum
 length of ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset.
 The path that drops words after the reset up to the next first word is reached only by a
-shorter pulse, so the testbench does not reach it (design review, known weaknesses).
+shorter pulse, so the testbench does not reach it (design review, section Layout changes after the freeze).
 
 The FIFO depth covers the pointer round trip. From the read that frees a word to the next
 word written, the read pointer crosses to ``clk_pkt`` (about 3 cycles), the room flag and
@@ -696,7 +696,7 @@ the rest, which leaves the band room for the clock tree, buffering and hold repa
 
 Packet pins spread over the west edge (about 0.4 um apart on M4 and M6), ODU pins over the
 east edge in the band, and APB and scan pins over the north edge above the APB slave, except
-``scan_clk``, which stands at the north edge's west end (section Clocking).
+``scan_clk``, which stands at the north edge's west end (section Clocks and modes).
 Signals route on M1 to M7. The power grid uses the cells' rails and M8 and M9 straps, with
 via stacks down to the rails and to the macros' M4 pins, and the block's supply pins are
 its M9 straps. Static IR drop is held to 3% per rail with the SRAM powers of section
@@ -781,8 +781,8 @@ The path uses 10 ``clk_pkt`` cycles, one of the two spare cycles of the plan goi
 two-cycle pick, and 5 ``clk_odu`` cycles (one of them the phase between the clocks), which
 is 14.965 ns. That leaves 1 ``clk_pkt`` and 1 ``clk_odu`` cycle spare (2.052 ns) for the
 synchronizer's setup window and a read that loses once to a write. It does not cover a
-pick that waits for another flow, which is contention. The bench run ``latency`` of commit
-df50edc measured 14.962 ns.
+pick that waits for another flow, which is contention. In the whole sign-off run of commit
+beffabc the bench run ``latency`` measured 14.956 ns (run record Release 1.1).
 
 Throughput
 ~~~~~~~~~~
@@ -918,9 +918,8 @@ Verification
 
 The reference model is a SystemVerilog package (``minehead_model_pkg``) that the
 self-checking testbench (``minehead_iwf_tb``) uses as its scoreboard. The testbench is
-written from this specification and the interface specification by someone other than the
-RTL's author. It has twelve runs, selected with ``+test=NAME``, which together take under
-40 seconds.
+written from this specification and the interface specification, not from the RTL. It has
+twelve runs, selected with ``+test=NAME``, which together take under 40 seconds.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1030,4 +1029,7 @@ database still rebuilds from its own commit:
   counts what moved, and adds the ECO's own targets (for example, which cells and nets may
   change).
 
-No change has been asked for since the release, so there is no ECO configuration yet.
+No change has been asked for since the release, so there is no ECO configuration yet. The
+fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``. ``make
+eco-rtl`` applies it to a copy of ``rtl/`` and runs the drop-counter, scheduler, reset and
+bench checks on that copy (run record Drop-counter RTL patch).

@@ -54,7 +54,7 @@ figure                                   value
 setup slack, worst (func, SS)            +34.1 ps
 hold slack, worst (shift, FF)            +1.7 ps
 hold slack, func at SS, TT, FF           +27.1, +15.7, +8.5 ps
-clock skew / clock-pin slew (TT)         34.3 ps / 32.6 ps
+clock skew / clock-pin slew at TT        34.3 ps / 32.6 ps
 placed cells / cell area                 49,570 / 7,215 um2
 utilization                              56.3%
 power on the workload (TT)               68.2 mW

@@ -58,7 +58,8 @@ Some of its items::
     rebuilt views/minehead_iwf_SS.lib pass 0 entries differ from build/handoff/minehead_iwf_SS.lib
 
 The two faults marked for releases only (hold-repair area and an SRAM clock pin on an early tap)
-did not run here. ``runs/signoff.csv`` holds this run's figures.
+did not run here. ``runs/signoff.csv`` held this run's figures until the record run of release
+1.1, which changed only the count of timed endpoints (run record Release 1.1).
 
 Against the record of commit 6617b60, the standard-cell area rose 1.4% (7,214.5 to 7,315.7
 um2), with the scan clock's branches, the fixed output buffers and the ECO's 1,230 delay cells.

@@ -58,7 +58,17 @@ pin. ``signoff run --only timing`` refused both::
 ``scan_en`` now reaches only the 176 clock gates in shift mode, all on the packet tree, so it
 takes its budget from that tree like every other north-edge input and has no exception. Its
 worst hold into a gate is +78.8 ps at FF, with no repair. Our shift-mode reports read the
-constraints as they are and gave the same clock and hold figures as before.
+constraints as they are. The clock figures stayed as before. ``scripts/hold_report`` no longer
+times the paths from input ports to scan flops' D pins in shift mode, since ``scan_en`` is now
+1 there, so its shift-mode worst hold moved to other endpoints:
+
+===== ====== =================================== ====================================================
+mode  corner release 1.0                         release 1.1
+===== ====== =================================== ====================================================
+shift SS     +35.2 ps, ``skid_second[26]`` SI    +35.2 ps, ``skid_second[26]`` SI
+shift TT     +20.2 ps, ``input_data[253]`` D     +20.8 ps, ``out_word[80]`` SI
+shift FF     +11.7 ps, ``input_data[241]`` D     +12.6 ps, payload bank 3 ``wd_in[48]``
+===== ====== =================================== ====================================================
 
 Scheduler's top class
 ---------------------
@@ -77,7 +87,7 @@ span15_pairs        pass, 92 real, 0 AIS, 0 ahead          fail, 16 real, 79 AIS
 catchup_depth4      pass, 81 real, 17 AIS, 1 ahead         fail, 4 real, 97 AIS, 81 ahead
 =================== ====================================== ======================================
 
-The fault is planted by ``tests/faults/scheduler_class3.patch`` in the sign-off configuration.
+The fault is planted by ``tests/cases/scheduler_class3.patch`` in the sign-off configuration.
 The test takes about 3 s in the simulator.
 The bench run itself is unchanged, so the coverage and mutant figures are those of release 1.0.
 
@@ -85,7 +95,8 @@ Whole sign-off run with the record
 ----------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on commit beffabc, with the build folder of release 1.0,
-reran only the ECO stage, whose stamp had changed, and took 50 minutes. The sign-off command
+took 50 minutes. The ECO stage, whose stamp had changed, had been rerun on its own just before,
+and gave the same layout, so no stage of the flow ran in the recorded run. The sign-off command
 passed::
 
     PASS  constrained  19 of 19 items passed, 2288 s
@@ -96,7 +107,8 @@ passed::
 The faults marked for release runs only were left out, as in every run without ``--release``.
 Every recorded figure is that of release 1.0 but the count of timed endpoints, which rose by
 the 176 clock-gate SE pins that ``scan_en`` now reaches in shift mode (39,320 to 39,496). The
-own checks passed with the figures of release 1.0, and the drop-counter test failed as before
+own checks passed with the figures of release 1.0, but for the shift-mode hold figures of the
+table above, and the drop-counter test failed as before
 (``counter race: 4 passed, 5 failed``), so the target ended with an error.
 
 Release run in a clean checkout
@@ -116,7 +128,7 @@ step              result
 ================= ==================================================================
 flow to GDS       ``6_final.def`` equal to release 1.0's (sha256 ``0c5d55cc...``)
 hand-off views    ``check: 0 failures``, 514 port arcs within 0.84 ps at SS, TT, FF
-own reports       cell, clock and hold reports pass, with the figures of release 1.0
+own reports       cell, clock and hold reports pass, with the figures of the record run
 scan shift        ``scan shift: 16 passed, 0 failed``
 four-state reset  ``reset xcheck: 10 passed, 0 failed`` for each of 8 seeds
 drop counters     ``counter race: 4 passed, 5 failed`` (open, see signoff/pending)

@@ -1,5 +1,5 @@
-Trial sizing of the flow count
-==============================
+Trial sizing
+============
 
 The flow count ``FLOWS`` is the only parameter that moves the block's size, and it had to be
 set from measured counts rather than the plan's estimates. We ran the flow on the RTL of

@@ -1,5 +1,6 @@
 # A routed layout in one corner and one mode, with propagated clocks, for the project's own reports
-# Environment: REPORT_DEF, REPORT_CORNER (SS, TT or FF), REPORT_MODE (func or shift), REPORT_SPEF (optional)
+# Environment: REPORT_DEF, REPORT_CORNER (SS, TT or FF), REPORT_MODE (func or shift), REPORT_SPEF and REPORT_SDC
+# (both optional)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64}
@@ -30,7 +31,11 @@ read_def $::env(REPORT_DEF)
 
 # Mode, with the port budgets taken from the built trees
 set ::clock_tree_built 1
-read_sdc constraints/$::env(REPORT_MODE).sdc
+if {[info exists ::env(REPORT_SDC)]} {
+  read_sdc $::env(REPORT_SDC)
+} else {
+  read_sdc constraints/$::env(REPORT_MODE).sdc
+}
 set_propagated_clock [all_clocks]
 
 # Parasitics from the flow's extraction, extracted here, or estimated for a layout not yet routed

@@ -152,8 +152,16 @@ command = "rtl=build/faults/reset_dropped/rtl; test -d $rtl || rtl=rtl; make -f 
 says = "odu_valid is x"
 
 [[fault]]
+name = "def_cut"
+build = "python3 tests/cases/def_cut.py"
+command = "def=build/faults/def_cut/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/worst_paths $def build/flow/6_final.spef build/faults/def_cut/worst_paths.rst"
+says = "FAIL  worst_paths: the func setup at SS session failed"
+needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
 name = "scheduler_class3"
-patch = "tests/faults/scheduler_class3.patch"
+patch = "tests/cases/scheduler_class3.patch"
 command = "make -f tools/sim.mk scheduler-class SCHEDULER_DIR=build/faults/scheduler_class3/sim"
 says = "scheduler class: 0 passed, 4 failed"
 

@@ -1,0 +1,64 @@
+Own checks after release 1.1
+============================
+
+These runs read the release layout (``6_final.def``, sha256 ``0c5d55cc...``) and change
+nothing in it. They add a planted fault for the worst-path report, renew that report for the
+shift-mode constraints of release 1.1, and measure how hold between registers depends on the
+slew at the clock pins.
+
+Worst-path report seen to fail
+------------------------------
+
+``scripts/worst_paths`` had no planted fault. ``tests/cases/def_cut.py`` writes a copy of the
+routed DEF that ends halfway through its nets, as a write cut short would leave it, and the
+report must then fail in every session::
+
+    FAIL  worst_paths: the func setup at SS session failed: [ERROR ODB-0421] DEF parser returns an error!
+    FAIL  worst_paths: the func hold at FF session failed: [ERROR ODB-0421] DEF parser returns an error!
+    FAIL  worst_paths: the shift setup at SS session failed: [ERROR ODB-0421] DEF parser returns an error!
+    FAIL  worst_paths: the shift hold at FF session failed: [ERROR ODB-0421] DEF parser returns an error!
+    worst_paths: 4 failures
+
+It stands in the sign-off configuration as the fault ``def_cut``, marked for release runs,
+since the clean report takes about 6 minutes. The sign-off command's ``faults`` check was run
+once with a copy of the configuration in which the fault was not marked for releases, and it
+caught it with the others (``PASS faults 7 of 7 items passed, 383 s``). The same check on
+the configuration itself, after the scheduler fault's patch moved to ``tests/cases/``, gave
+``PASS faults 6 of 6 items passed, 40 s``. Neither run is a release run, so the two faults
+that were already marked for releases did not run.
+
+Worst paths with the shift constraints of release 1.1
+-----------------------------------------------------
+
+The shift-mode constraints of release 1.1 hold ``scan_en`` at 1 on the scan flops' SE pins,
+so the report no longer times port paths into D pins in shift mode. The functional tables
+are unchanged (run record Worst paths of the release layout).
+
+==================== =========================== ===========================================
+shift mode           constraints of release 1.0  constraints of release 1.1
+==================== =========================== ===========================================
+worst setup at SS    +685.0 ps, synchronizer     +685.0 ps, synchronizer
+worst port setup     +5,318.7 ps, ``apb_psel``   +4,664.0 ps, ``scan_en`` into a clock gate
+worst hold at FF     +11.7 ps, ``pkt_tdata[241]`` +12.7 ps, a payload bank's ``wd_in[48]``
+hold classes         10 port, 9 scan, 1 SRAM     19 scan chain, 1 SRAM pin
+==================== =========================== ===========================================
+
+Hold between registers against the clock pins' slew
+---------------------------------------------------
+
+The timing models carry only port arcs, so the chip's own tree can change the block's
+internal hold without the models showing it. ``make clock-pin-slew`` reads the release layout
+at FF with the functional constraints less their driving cell, and sets the slew at the three
+clock pins::
+
+    slew  0 ps at the clock pins (0.1 ps read at clk_pkt_buffer531/A): hold 12.65 ps at u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]
+    slew 20 ps at the clock pins (20.1 ps read at clk_pkt_buffer531/A): hold 12.65 ps at u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]
+    slew 40 ps at the clock pins (40.1 ps read at clk_pkt_buffer531/A): hold 12.65 ps at u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]
+    slew 60 ps at the clock pins (60.1 ps read at clk_pkt_buffer531/A): hold 12.65 ps at u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]
+
+Every path between registers shares its tree's root, so the pin's slew reaches both ends
+alike. Changes in the chip's clock arrivals by load or crosstalk are not covered. The
+integration notes therefore still ask for one flat timing run of the chip at FF.
+
+Not run: a whole sign-off run. The layout, the views and every recorded figure are those of
+release 1.1.
