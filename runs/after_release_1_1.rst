@@ -34,14 +34,14 @@ The shift-mode constraints of release 1.1 hold ``scan_en`` at 1 on the scan flop
 so the report no longer times port paths into D pins in shift mode. The functional tables
 are unchanged (run record Worst paths of the release layout).
 
-==================== =========================== ===========================================
-shift mode           constraints of release 1.0  constraints of release 1.1
-==================== =========================== ===========================================
-worst setup at SS    +685.0 ps, synchronizer     +685.0 ps, synchronizer
-worst port setup     +5,318.7 ps, ``apb_psel``   +4,664.0 ps, ``scan_en`` into a clock gate
-worst hold at FF     +11.7 ps, ``pkt_tdata[241]`` +12.7 ps, a payload bank's ``wd_in[48]``
-hold classes         10 port, 9 scan, 1 SRAM     19 scan chain, 1 SRAM pin
-==================== =========================== ===========================================
+==================== ============================= ===========================================
+shift mode           constraints of release 1.0    constraints of release 1.1
+==================== ============================= ===========================================
+worst setup at SS    +685.0 ps, synchronizer       +685.0 ps, synchronizer
+worst port setup     +5,318.7 ps, ``apb_psel``     +4,664.0 ps, ``scan_en`` into a clock gate
+worst hold at FF     +11.7 ps, ``pkt_tdata[241]``  +12.7 ps, a payload bank's ``wd_in[48]``
+hold classes         10 port, 9 scan, 1 SRAM       19 scan chain, 1 SRAM pin
+==================== ============================= ===========================================
 
 Hold between registers against the clock pins' slew
 ---------------------------------------------------

@@ -1,13 +1,15 @@
 Worst paths of the release layout
 =================================
 
-The tables below are written by ``scripts/worst_paths`` on the layout that ``make gds`` built
-from commit a2a2bba, with the flow's own extraction (``6_final.spef``). They are the tool's
-output as it came, only this heading and the notes at the end are added. Sign-off's figures on
-the same layout differ by a few ps (setup +41.1 ps, hold +6.6 ps in the functional mode at FF,
-from ``signoff run --only slack,electrical`` on the same DEF).
+The tables below are written by ``scripts/worst_paths`` on the release layout (built by
+``make gds`` from commit a2a2bba and unchanged since), with the shift-mode constraints of
+release 1.1 and the flow's own extraction (``6_final.spef``), in the checkout of commit
+fd47f53. They are the tool's output as it came, only this heading and the notes at the end
+are added. Sign-off's figures on the same layout differ by a few ps (setup +41.1 ps, hold
++6.6 ps in the functional mode at FF). The tables for the shift constraints of release 1.0
+are compared with these in run record Own checks after release 1.1.
 
-These are the 20 worst setup paths at SS and hold paths at FF in each mode, one for each endpoint, on the layout ``build/flow/6_final.def`` with the parasitics ``build/flow/6_final.spef``, from the checkout at a2a2bba. Slack is in ps. A path takes the first class that fits: synchronizer (ends at the data input of a synchronizer's first stage), SRAM pin (starts or ends at a macro pin), port (starts at an input or ends at an output), scan chain (ends at the SI pin of a scan flop) and register (the rest).
+These are the 20 worst setup paths at SS and hold paths at FF in each mode, one for each endpoint, on the layout ``build/flow/6_final.def`` with the parasitics ``build/flow/6_final.spef``, from the checkout at fd47f53. Slack is in ps. A path takes the first class that fits: synchronizer (ends at the data input of a synchronizer's first stage), SRAM pin (starts or ends at a macro pin), port (starts at an input or ends at an output), scan chain (ends at the SI pin of a scan flop) and register (the rest).
 
 .. table:: Worst slack and violating endpoints of the whole layout
 
@@ -17,7 +19,7 @@ These are the 20 worst setup paths at SS and hold paths at FF in each mode, one 
    func  setup at SS 47.3        0
    func  hold at FF  8.2         0
    shift setup at SS 685.0       0
-   shift hold at FF  11.7        0
+   shift hold at FF  12.7        0
    ===== =========== =========== ===================
 
 .. table:: Classes among the 20 worst paths
@@ -37,13 +39,13 @@ These are the 20 worst setup paths at SS and hold paths at FF in each mode, one 
    func  hold at FF  register     0     none
    shift setup at SS synchronizer 6     685.0
    shift setup at SS SRAM pin     0     none
-   shift setup at SS port         14    5318.7
+   shift setup at SS port         14    4664.0
    shift setup at SS scan chain   0     none
    shift setup at SS register     0     none
    shift hold at FF  synchronizer 0     none
    shift hold at FF  SRAM pin     1     12.7
-   shift hold at FF  port         10    11.7
-   shift hold at FF  scan chain   9     13.1
+   shift hold at FF  port         0     none
+   shift hold at FF  scan chain   19    13.1
    shift hold at FF  register     0     none
    ===== =========== ============ ===== ===========
 
@@ -103,57 +105,58 @@ These are the 20 worst setup paths at SS and hold paths at FF in each mode, one 
 
 .. table:: Setup at SS, scan shift mode
 
-   ==== ====== ============ ============= ========================================= ================ ================
-   rank slack  class        startpoint    endpoint                                  launch           capture
-   ==== ====== ============ ============= ========================================= ================ ================
-   1    685.0  synchronizer ``rst_pkt_n`` ``u_reset_pkt_odu.first_stage$_DFF_P_/D`` none             ``scan_clk_odu``
-   2    693.8  synchronizer ``rst_pkt_n`` ``u_reset_pkt.first_stage$_DFF_P_/D``     none             ``scan_clk_pkt``
-   3    860.8  synchronizer ``rst_odu_n`` ``u_reset_odu.first_stage$_DFF_P_/D``     none             ``scan_clk_odu``
-   4    861.4  synchronizer ``rst_odu_n`` ``u_reset_odu_pkt.first_stage$_DFF_P_/D`` none             ``scan_clk_pkt``
-   5    879.3  synchronizer ``rst_pkt_n`` ``u_reset_pkt_apb.first_stage$_DFF_P_/D`` none             ``scan_clk_apb``
-   6    884.0  synchronizer ``presetn``   ``u_reset_apb.first_stage$_DFF_P_/D``     none             ``scan_clk_apb``
-   7    5318.7 port         ``apb_psel``  ``u_apb.apb_prdata[21]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   8    5319.3 port         ``apb_psel``  ``u_apb.apb_prdata[29]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   9    5319.5 port         ``apb_psel``  ``u_apb.apb_prdata[25]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   10   5319.5 port         ``apb_psel``  ``u_apb.apb_prdata[17]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   11   5319.9 port         ``apb_psel``  ``u_apb.apb_prdata[24]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   12   5319.9 port         ``apb_psel``  ``u_apb.apb_prdata[20]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   13   5320.0 port         ``apb_psel``  ``u_apb.apb_prdata[3]$_DFFE_PP_/D``       ``scan_clk_apb`` ``scan_clk_apb``
-   14   5320.1 port         ``apb_psel``  ``u_apb.apb_prdata[26]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   15   5320.2 port         ``apb_psel``  ``u_apb.apb_prdata[30]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   16   5320.2 port         ``apb_psel``  ``u_apb.apb_prdata[0]$_DFFE_PP_/D``       ``scan_clk_apb`` ``scan_clk_apb``
-   17   5320.4 port         ``apb_psel``  ``u_apb.apb_prdata[31]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   18   5320.4 port         ``apb_psel``  ``u_apb.apb_prdata[23]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   19   5320.6 port         ``apb_psel``  ``u_apb.apb_prdata[28]$_DFFE_PP_/D``      ``scan_clk_apb`` ``scan_clk_apb``
-   20   5320.9 port         ``apb_psel``  ``u_apb.apb_prdata[1]$_DFFE_PP_/D``       ``scan_clk_apb`` ``scan_clk_apb``
-   ==== ====== ============ ============= ========================================= ================ ================
+   ==== ====== ============ ============= ======================================================= ================ ================
+   rank slack  class        startpoint    endpoint                                                launch           capture
+   ==== ====== ============ ============= ======================================================= ================ ================
+   1    685.0  synchronizer ``rst_pkt_n`` ``u_reset_pkt_odu.first_stage$_DFF_P_/D``               none             ``scan_clk_odu``
+   2    693.8  synchronizer ``rst_pkt_n`` ``u_reset_pkt.first_stage$_DFF_P_/D``                   none             ``scan_clk_pkt``
+   3    860.8  synchronizer ``rst_odu_n`` ``u_reset_odu.first_stage$_DFF_P_/D``                   none             ``scan_clk_odu``
+   4    861.4  synchronizer ``rst_odu_n`` ``u_reset_odu_pkt.first_stage$_DFF_P_/D``               none             ``scan_clk_pkt``
+   5    879.3  synchronizer ``rst_pkt_n`` ``u_reset_pkt_apb.first_stage$_DFF_P_/D``               none             ``scan_clk_apb``
+   6    884.0  synchronizer ``presetn``   ``u_reset_apb.first_stage$_DFF_P_/D``                   none             ``scan_clk_apb``
+   7    4664.0 port         ``scan_en``   ``u_sequence.g_flow[28].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   8    4665.3 port         ``scan_en``   ``u_sequence.g_flow[27].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   9    4673.0 port         ``scan_en``   ``u_sequence.g_flow[29].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   10   4673.6 port         ``scan_en``   ``u_sequence.g_flow[31].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   11   4712.2 port         ``scan_en``   ``u_sequence.g_flow[18].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   12   4741.1 port         ``scan_en``   ``u_sequence.g_flow[16].u_flow.u_base_gate.u_cell/SE``  ``scan_clk_pkt`` ``scan_clk_pkt``
+   13   4749.5 port         ``scan_en``   ``u_sequence.g_flow[17].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   14   4846.0 port         ``scan_en``   ``u_sequence.g_flow[10].u_flow.u_base_gate.u_cell/SE``  ``scan_clk_pkt`` ``scan_clk_pkt``
+   15   4861.2 port         ``scan_en``   ``u_sequence.g_flow[20].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   16   4923.0 port         ``scan_en``   ``u_sequence.g_flow[2].u_flow.u_base_gate.u_cell/SE``   ``scan_clk_pkt`` ``scan_clk_pkt``
+   17   4923.4 port         ``scan_en``   ``u_sequence.g_flow[38].u_flow.u_base_gate.u_cell/SE``  ``scan_clk_pkt`` ``scan_clk_pkt``
+   18   4923.6 port         ``scan_en``   ``u_sequence.g_flow[0].u_flow.u_base_gate.u_cell/SE``   ``scan_clk_pkt`` ``scan_clk_pkt``
+   19   4938.4 port         ``scan_en``   ``u_sequence.g_flow[37].u_flow.u_state_gate.u_cell/SE`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   20   4948.4 port         ``scan_en``   ``u_sequence.g_flow[39].u_flow.u_base_gate.u_cell/SE``  ``scan_clk_pkt`` ``scan_clk_pkt``
+   ==== ====== ============ ============= ======================================================= ================ ================
 
 .. table:: Hold at FF, scan shift mode
 
    ==== ===== ========== ================================================= ================================================== ================ ================
    rank slack class      startpoint                                        endpoint                                           launch           capture
    ==== ===== ========== ================================================= ================================================== ================ ================
-   1    11.7  port       ``pkt_tdata[241]``                                ``u_receiver.input_data[241]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   2    11.8  port       ``pkt_tdata[253]``                                ``u_receiver.input_data[253]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   3    11.8  port       ``pkt_tdata[212]``                                ``u_receiver.input_data[212]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   4    12.7  SRAM pin   ``u_buffer.pocket_data[304]$_DFFE_PP_/QN``        ``u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]`` ``scan_clk_pkt`` ``scan_clk_pkt``
-   5    12.8  port       ``pkt_tdata[240]``                                ``u_receiver.input_data[240]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   6    12.9  port       ``pkt_tdata[243]``                                ``u_receiver.input_data[243]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   7    13.1  scan chain ``u_egress.u_read.skid_second[94]$_DFFE_PP_/QN``  ``u_egress.u_read.segment_info[12]$_DFFE_PP_/SI``  ``scan_clk_odu`` ``scan_clk_odu``
-   8    13.1  scan chain ``u_egress.u_read.out_word[33]$_DFFE_PP_/QN``     ``u_egress.u_read.out_word[80]$_DFFE_PP_/SI``      ``scan_clk_odu`` ``scan_clk_odu``
-   9    13.2  port       ``pkt_tdata[244]``                                ``u_receiver.input_data[244]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   10   13.2  scan chain ``u_egress.u_read.skid_second[43]$_DFFE_PP_/QN``  ``u_egress.u_read.skid_second[51]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
-   11   13.3  port       ``pkt_tdata[255]``                                ``u_receiver.input_data[255]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   12   13.5  scan chain ``u_egress.u_read.out_word[122]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[138]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
-   13   13.5  scan chain ``u_egress.u_read.out_word[133]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[108]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
-   14   13.5  scan chain ``u_egress.u_read.skid_second[138]$_DFFE_PP_/QN`` ``u_egress.u_read.out_word[92]$_DFFE_PP_/SI``      ``scan_clk_odu`` ``scan_clk_odu``
-   15   13.5  scan chain ``u_egress.u_read.skid_first[50]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_second[26]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
-   16   13.6  scan chain ``u_egress.u_read.out_word[102]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[93]$_DFFE_PP_/SI``    ``scan_clk_odu`` ``scan_clk_odu``
-   17   13.6  port       ``pkt_tdata[238]``                                ``u_receiver.input_data[238]$_DFF_P_/D``           ``scan_clk_pkt`` ``scan_clk_pkt``
-   18   13.7  port       ``pkt_tlast``                                     ``u_receiver.input_last$_DFF_P_/D``                ``scan_clk_pkt`` ``scan_clk_pkt``
-   19   13.7  port       ``scan_in[2]``                                    ``u_buffer.pocket_data[264]$_DFFE_PP_/SI``         ``scan_clk_pkt`` ``scan_clk_pkt``
-   20   13.8  scan chain ``u_buffer.pocket_data[325]$_DFFE_PP_/QN``        ``u_buffer.pocket_data[328]$_DFFE_PP_/SI``         ``scan_clk_pkt`` ``scan_clk_pkt``
+   1    12.7  SRAM pin   ``u_buffer.pocket_data[304]$_DFFE_PP_/QN``        ``u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]`` ``scan_clk_pkt`` ``scan_clk_pkt``
+   2    13.1  scan chain ``u_egress.u_read.skid_second[94]$_DFFE_PP_/QN``  ``u_egress.u_read.segment_info[12]$_DFFE_PP_/SI``  ``scan_clk_odu`` ``scan_clk_odu``
+   3    13.1  scan chain ``u_egress.u_read.out_word[33]$_DFFE_PP_/QN``     ``u_egress.u_read.out_word[80]$_DFFE_PP_/SI``      ``scan_clk_odu`` ``scan_clk_odu``
+   4    13.2  scan chain ``u_egress.u_read.skid_second[43]$_DFFE_PP_/QN``  ``u_egress.u_read.skid_second[51]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   5    13.5  scan chain ``u_egress.u_read.out_word[122]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[138]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   6    13.5  scan chain ``u_egress.u_read.out_word[133]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[108]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   7    13.5  scan chain ``u_egress.u_read.skid_second[138]$_DFFE_PP_/QN`` ``u_egress.u_read.out_word[92]$_DFFE_PP_/SI``      ``scan_clk_odu`` ``scan_clk_odu``
+   8    13.5  scan chain ``u_egress.u_read.skid_first[50]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_second[26]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   9    13.6  scan chain ``u_egress.u_read.out_word[102]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_first[93]$_DFFE_PP_/SI``    ``scan_clk_odu`` ``scan_clk_odu``
+   10   13.8  scan chain ``u_buffer.pocket_data[325]$_DFFE_PP_/QN``        ``u_buffer.pocket_data[328]$_DFFE_PP_/SI``         ``scan_clk_pkt`` ``scan_clk_pkt``
+   11   13.8  scan chain ``u_egress.u_read.out_word[106]$_DFFE_PP_/QN``    ``u_egress.u_read.out_word[86]$_DFFE_PP_/SI``      ``scan_clk_odu`` ``scan_clk_odu``
+   12   13.9  scan chain ``u_egress.u_read.out_word[141]$_DFFE_PP_/QN``    ``u_egress.u_read.skid_second[127]$_DFFE_PP_/SI``  ``scan_clk_odu`` ``scan_clk_odu``
+   13   14.1  scan chain ``u_egress.u_read.out_word[92]$_DFFE_PP_/QN``     ``u_egress.u_read.skid_second[93]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   14   14.2  scan chain ``u_egress.u_read.skid_first[73]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_second[107]$_DFFE_PP_/SI``  ``scan_clk_odu`` ``scan_clk_odu``
+   15   14.4  scan chain ``u_egress.u_read.skid_first[47]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_first[26]$_DFFE_PP_/SI``    ``scan_clk_odu`` ``scan_clk_odu``
+   16   14.4  scan chain ``u_egress.u_read.skid_second[74]$_DFFE_PP_/QN``  ``u_egress.u_read.skid_first[67]$_DFFE_PP_/SI``    ``scan_clk_odu`` ``scan_clk_odu``
+   17   14.6  scan chain ``u_egress.u_read.skid_second[8]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_first[11]$_DFFE_PP_/SI``    ``scan_clk_odu`` ``scan_clk_odu``
+   18   14.6  scan chain ``u_egress.u_read.read_gray[3]$_DFFE_PP_/QN``     ``u_egress.u_read.read_pointer[3]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   19   14.6  scan chain ``u_egress.u_read.skid_second[50]$_DFFE_PP_/QN``  ``u_egress.u_read.skid_second[47]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
+   20   14.7  scan chain ``u_egress.u_read.skid_first[80]$_DFFE_PP_/QN``   ``u_egress.u_read.skid_second[81]$_DFFE_PP_/SI``   ``scan_clk_odu`` ``scan_clk_odu``
    ==== ===== ========== ================================================= ================================================== ================ ================
+
 
 What limits each class
 ----------------------
@@ -173,7 +176,7 @@ Port (hold at FF, 8.2 ps in the functional mode). The worst are packet data bits
 top of the west edge. Each port counts from the packet tree's mean arrival with a minimum
 input delay of 0, so a port register whose clock arrives after the mean needs that much data
 delay, which hold repair adds as delay cells. Setup on the ports has hundreds of ps to spare,
-and in shift mode the APB ports have over 5 ns.
+and in shift mode ``scan_en`` has over 4.6 ns into the clock gates.
 
 Crossing into a synchronizer (setup in shift mode, 685 ps and more). Only the reset pins reach
 a first stage through a timed path, bounded by one packet clock period. ``rst_pkt_n`` reaches
@@ -185,5 +188,5 @@ neighbouring registers, so their hold rests on the leaves' skew alone. No chain 
 tree (14 chains on ``clk_pkt``, one on ``clk_odu`` and one on ``pclk``).
 
 No class has a cause in the floorplan, the trees or the chains that a change there would
-remove at a gain. The functional and the shift hold tables hold mostly the same paths, since
-each mode keeps the other's scan or data pins timed where ``scan_en`` is held by case analysis.
+remove at a gain. In shift mode the scan flops' SE pins are held at 1, so the shift hold table
+holds scan links and one SRAM pin, and no port path.
