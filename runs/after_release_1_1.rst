@@ -27,6 +27,20 @@ the configuration itself, after the scheduler fault's patch moved to ``tests/cas
 ``PASS faults 6 of 6 items passed, 40 s``. Neither run is a release run, so the two faults
 that were already marked for releases did not run.
 
+That first check passed only because the working build folder already held
+``build/faults/def_cut`` from a trial, and the command writes its tables there. The release
+run of commit ed91054 in a fresh clone (54 minutes, the same layout byte for byte) ran the
+clean report in a copy without that folder, which failed at its last step::
+
+    ERROR faults       8 of 9 items passed, 513 s
+            error def_cut: the command fails without the fault: (file "scripts/worst_paths" line 217)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL minehead_iwf (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Every other check of that run passed, and every recorded figure equalled the record. The
+fault's command now makes its folder first. With the folder removed from the working build,
+the copy of the configuration gave ``PASS faults 7 of 7 items passed, 426 s``.
+
 Worst paths with the shift constraints of release 1.1
 -----------------------------------------------------
 

@@ -154,7 +154,7 @@ says = "odu_valid is x"
 [[fault]]
 name = "def_cut"
 build = "python3 tests/cases/def_cut.py"
-command = "def=build/faults/def_cut/6_final.def; test -f $def || def=build/flow/6_final.def; scripts/worst_paths $def build/flow/6_final.spef build/faults/def_cut/worst_paths.rst"
+command = "def=build/faults/def_cut/6_final.def; test -f $def || def=build/flow/6_final.def; mkdir -p build/faults/def_cut && scripts/worst_paths $def build/flow/6_final.spef build/faults/def_cut/worst_paths.rst"
 says = "FAIL  worst_paths: the func setup at SS session failed"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
