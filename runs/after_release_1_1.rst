@@ -74,5 +74,32 @@ Every path between registers shares its tree's root, so the pin's slew reaches b
 alike. Changes in the chip's clock arrivals by load or crosstalk are not covered. The
 integration notes therefore still ask for one flat timing run of the chip at FF.
 
-Not run: a whole sign-off run. The layout, the views and every recorded figure are those of
-release 1.1.
+Release run of commit 8d29c5f
+-----------------------------
+
+A fresh clone of commit 8d29c5f, with its own build folder and an empty ``HOME``, ran ``make
+signoff SIGNOFF_ARGS=--release`` in 55 minutes. It rebuilt ``6_final.def`` equal to release
+1.1's (sha256 ``0c5d55cc...``), and the release run of the sign-off command caught all nine
+planted faults, the worst-path fault among them::
+
+    PASS  faults       9 of 9 items passed, 498 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+================= ==================================================================
+step              result
+================= ==================================================================
+hand-off views    ``check: 0 failures``
+own reports       cell, clock and hold reports pass, with the figures of release 1.1
+scan shift        ``scan shift: 16 passed, 0 failed``
+four-state reset  ``reset xcheck: 10 passed, 0 failed`` for each of 8 seeds
+drop counters     ``counter race: 4 passed, 5 failed`` (open, see signoff/pending)
+scheduler class   ``scheduler class: 4 passed, 0 failed``
+bench assertions  12 of 12 runs pass
+sign-off command  SIGNOFF PASS, 31 checks
+================= ==================================================================
+
+As in every release run so far, ``make signoff`` ended with an error only because the
+drop-counter test fails on the frozen RTL. ``make eco-rtl`` is not part of ``make signoff``
+and did not run here. The layout, the views and every recorded figure are those of release
+1.1.

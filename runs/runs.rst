@@ -18,13 +18,19 @@ flow_r3             e3e39c7 GDS, timing    +43 (s)  0 (s) +2.8 (s)    0         
 flow_r5             e3e39c7 GDS, timing    +41 (s)  0 (s) -2.0 (s)    0         0     49,652       Closure on the full lock
 release             e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.0
 release 1.1         e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.1
+release ed91054     e3e39c7 GDS, FAIL      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
+release 8d29c5f     e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
 counter patch       patched synthesis      --       --    --          --        --    39,356 (syn) Drop-counter RTL patch
 =================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
 
+The release runs of commits ed91054 and 8d29c5f rebuilt the layout of release 1.1 in fresh
+clones. The first failed only on a planted fault's command.
+
 Cell counts are placed standard cells, but for the counter patch's row, which gives the
-synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. The first full pass has a standard-cell area of
-7,349 um2 and a core utilization of 56.6% (s); the final layout 7,215 um2 and 56.3% (s). The
-final layout's row comes from the sign-off run of commit 6617b60.
+synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. The
+first full pass has a standard-cell area of 7,349 um2 and a core utilization of 56.6% (s); the
+final layout 7,215 um2 and 56.3% (s). The final layout's row comes from the sign-off run of
+commit 6617b60.
 
 The rows from ``flow_r2`` on are layouts of the flow changes recorded in Closure on the full
 lock, all from the frozen RTL. Their slack and hold come from ``signoff run --only
