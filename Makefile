@@ -72,7 +72,7 @@ $(eval $(call stage_stamp,place,$(FLOW_DIR)/3_2_global_place.def $(STAGE_COMMON)
 $(eval $(call stage_stamp,cts,$(FLOW_DIR)/3_3_place.def $(STAGE_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,global_route,$(FLOW_DIR)/4_1_cts.def $(STAGE_COMMON) flow/global_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
 $(eval $(call stage_stamp,route,$(FLOW_DIR)/5_1_global_route.def $(STAGE_COMMON) flow/detail_route.tcl flow/clock_nets.tcl flow/report_timing.tcl))
-$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(STAGE_COMMON) flow/eco.tcl flow/eco_judge.tcl flow/clock_nets.tcl flow/report_timing.tcl,eco_setup=$(ECO_SETUP_TARGET) eco_hold=$(ECO_HOLD_TARGET)))
+$(eval $(call stage_stamp,eco,$(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_2_route.spef $(STAGE_COMMON) $(SDC_SHIFT) flow/eco.tcl flow/eco_judge.tcl flow/clock_nets.tcl flow/report_timing.tcl,eco_setup=$(ECO_SETUP_TARGET) eco_hold=$(ECO_HOLD_TARGET)))
 $(eval $(call stage_stamp,finish,$(FLOW_DIR)/5_3_eco.def $(STAGE_COMMON) flow/finish.tcl))
 $(eval $(call stage_stamp,gds,$(FLOW_DIR)/6_final.def flow/stream.py))
 $(eval $(call stage_stamp,spef,$(FLOW_DIR)/6_final.def flow/extract.tcl))
@@ -110,12 +110,15 @@ $(FLOW_DIR)/5_1_global_route.def: $(STAMP_DIR)/global_route
 $(FLOW_DIR)/5_2_route.def: $(STAMP_DIR)/route
 	CORNERS="slow fast" CLOCK_TREE_BUILT=1 $(call route_stage,flow/detail_route.tcl,5_1_global_route.def,$(FLOW_DIR)/5_2_route.log)
 
-# ECO on the routed database, ahead of fill. Each corner is judged in a session of its own, before the
-# repair to decide it and after it to accept the result. A result that misses a corner's target is
+# ECO on the routed database, ahead of fill. Each corner of each mode is judged in a session of its own,
+# before the repair to decide it and after it to accept the result. A result that misses a target is
 # repaired again from the routed database with the shortfall added to the margins, in up to three
-# rounds; a layout that still misses is removed.
+# rounds; a layout that still misses is removed. The repair itself reads the functional constraints,
+# whose open scan_en covers the scan paths too. The shift mode is judged in OpenROAD, since the router's
+# own timer adds a clock-gating check at each root clock mux in that mode, which sign-off doesn't make.
 ECO_CORNERS := slow typical fast
-ECO_JUDGED = $(foreach corner,$(ECO_CORNERS),$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$(corner).txt)
+ECO_JUDGED = $(foreach corner,$(ECO_CORNERS),$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$(corner).txt \
+  $(abspath $(FLOW_DIR))/5_3_eco_$(1)_shift_$(corner).txt)
 
 # $(1) before or after, $(2) DEF, $(3) SPEF
 define eco_judge
@@ -123,13 +126,18 @@ define eco_judge
 	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$$corner.txt \
 	    $(call route_stage,flow/eco_judge.tcl,$(2),$(FLOW_DIR)/5_3_eco_$(1)_$$corner.log) || exit 1; \
 	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_$$corner.log; \
+	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_MODE=shift \
+	    JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_shift_$$corner.txt FLOW_DIR=$(abspath flow) \
+	    RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=$(2) SDC_FILE=$(abspath $(SDC_SHIFT)) \
+	    openroad -no_splash -exit flow/eco_judge.tcl > $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log 2>&1 || exit 1; \
+	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log; \
 	done
 endef
 
 # Shortfall of the judged corners against the targets, as "setup hold" in ps
 ECO_SHORTFALL = cat $(call ECO_JUDGED,after) | awk 'NF != 3 { exit 1 } \
   { setup = max(setup, $(ECO_SETUP_TARGET) - $$2); hold = max(hold, $(ECO_HOLD_TARGET) - $$3); count++ } \
-  function max(a, b) { return a > b ? a : b } END { if (count != $(words $(ECO_CORNERS))) exit 1; printf "%.1f %.1f\n", setup, hold }'
+  function max(a, b) { return a > b ? a : b } END { if (count != $(words $(call ECO_JUDGED,after))) exit 1; printf "%.1f %.1f\n", setup, hold }'
 
 $(FLOW_DIR)/5_3_eco.def: $(STAMP_DIR)/eco
 	rm -f $@ $(call ECO_JUDGED,before) $(call ECO_JUDGED,after)

@@ -674,14 +674,15 @@ them, before its own DRC and LVS.
 ECOs
 ----
 
-The last timing repair of the flow is its ECO stage, which runs on the routed database ahead
-of fill (the minehead-iwf specification, section ECOs). It judges SS, TT and FF each in a
-session of its own and passes a layout on unchanged when setup is met and hold has at least
-5 ps at every corner. On the release layout the judges read the worst hold after routing as
--1.6 ps at FF, so the stage's repair added 1,230 delay cells, resized 16 cells and routed the
-touched nets again. The judges then read +9.5 ps of hold at FF, +20.4 ps at TT and +35.1 ps
-at SS (ECO stage logs ``build/flow/5_3_eco*.log``), and the sign-off command read +6.6 ps at
-FF in the functional mode (s). The released views describe the layout after this stage.
+The last timing repair of the flow is its ECO stage, which runs on the routed database ahead of
+fill (the minehead-iwf specification, section ECOs). It judges SS, TT and FF in both modes,
+each in a session of its own, and passes a layout on unchanged when setup is met and hold has
+at least 5 ps at every corner. On the release layout the judges read the worst hold after
+routing as -1.6 ps at FF, so the stage's repair added 1,230 delay cells, resized 16 cells and
+routed the touched nets again. The judges then read +9.5 ps of hold at FF, +20.4 ps at TT and
++35.1 ps at SS in the functional mode, and +12.6, +20.4 and +35.0 ps in shift mode (ECO stage
+logs ``build/flow/5_3_eco*.log``). The sign-off command read +6.6 ps at FF in the functional
+mode (s). The released views describe the layout after this stage.
 
 A change after the release is made as an ECO on the frozen database, so that ``make gds``
 still rebuilds the released layout from the release commit. The ECO starts from that database and

@@ -1008,10 +1008,16 @@ as ``5_3_eco.def.failed`` and stops the flow. The 5 ps hold target allows for th
 command, which read the worst hold of the release layout at 6.6 ps, 2.9 ps below the judge's
 9.5 ps at FF.
 
-The judges read the layout flow's constraints, which are the functional mode with ``scan_en``
-open, so the scan inputs' paths are judged against the functional trees. The shift mode itself,
-with ``scan_clk`` on all three trees, is not judged by the stage. Its hold is checked only by
-the sign-off command and by ``scripts/hold_report``.
+The stage judges both modes. The functional judges read the layout flow's constraints, in
+which ``scan_en`` is open, and the shift judges read the shift-mode constraints, with
+``scan_clk`` on all three trees. The repair itself reads the functional constraints, whose
+open ``scan_en`` also times the scan inputs. A miss found only in shift mode sends the stage
+back with a larger margin for that repair, and if the repair can't reach it in three rounds,
+the stage stops the flow. The shift judges run in OpenROAD, since the router's own timer adds a clock-gating
+check at each root clock mux in shift mode (5.2 ns of hold missed at SS), which neither
+OpenSTA nor the sign-off command makes. On the release layout the shift judges read, after
+the repair, +35.0, +20.4 and +12.6 ps of hold at SS, TT and FF, and the sign-off command
++35.0, +20.1 and +12.4 ps.
 
 A change after the release is made as an ECO on the frozen design, so that the released
 database still rebuilds from its own commit:

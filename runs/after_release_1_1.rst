@@ -3,8 +3,8 @@ Own checks after release 1.1
 
 These runs read the release layout (``6_final.def``, sha256 ``0c5d55cc...``) and change
 nothing in it. They add a planted fault for the worst-path report, renew that report for the
-shift-mode constraints of release 1.1, and measure how hold between registers depends on the
-slew at the clock pins.
+shift-mode constraints of release 1.1, measure how hold between registers depends on the
+slew at the clock pins, and add the shift mode to the ECO stage's judges.
 
 Worst-path report seen to fail
 ------------------------------
@@ -103,3 +103,34 @@ As in every release run so far, ``make signoff`` ended with an error only becaus
 drop-counter test fails on the frozen RTL. ``make eco-rtl`` is not part of ``make signoff``
 and did not run here. The layout, the views and every recorded figure are those of release
 1.1.
+
+
+ECO stage judged in shift mode
+------------------------------
+
+The ECO stage judged only the functional mode. It now also judges the shift mode at each
+corner, before the repair and after it, and the shift figures join the decision and the
+shortfall. A first version ran the shift judges in the router, whose own timer added a
+clock-gating check at the root clock muxes in shift mode (group ``gated clock``, the mux's
+OA222 input pair of ``scan_clk`` and the functional clock)::
+
+    _40423_/C2 (OA222x2_ASAP7_75t_L)     5230.48   21.55 -5208.93 (VIOLATED)
+    judge: shift-slow setup 692.2 ps, hold -5208.9 ps
+
+Neither plain OpenSTA nor the sign-off command makes that check, and the stage's rounds could
+never meet it, so that version was stopped in its second round. The shift judges now run in
+OpenROAD. On the release's routed database, in the clone of commit 8d29c5f with the new
+Makefile and judge script:
+
+========== ======================= ======================= ===========================
+corner     shift hold, before      shift hold, after       sign-off, shift hold
+========== ======================= ======================= ===========================
+SS         +10.1 ps                +35.0 ps                +35.0 ps
+TT         +8.4 ps                 +20.4 ps                +20.1 ps
+FF         +2.3 ps                 +12.6 ps                +12.4 ps
+========== ======================= ======================= ===========================
+
+The functional judges read as before (hold -1.6 ps at FF before, +9.5 ps after), the repair
+took one round, and ``5_3_eco.def`` came out equal to release 1.1's, byte for byte (sha256
+``bbed8baa...``), so ``make gds spef`` found nothing to rerun and ``6_final.def`` stayed
+``0c5d55cc...``. The stage took 6 minutes 43 seconds with the twelve judges.
