@@ -134,3 +134,22 @@ The functional judges read as before (hold -1.6 ps at FF before, +9.5 ps after),
 took one round, and ``5_3_eco.def`` came out equal to release 1.1's, byte for byte (sha256
 ``bbed8baa...``), so ``make gds spef`` found nothing to rerun and ``6_final.def`` stayed
 ``0c5d55cc...``. The stage took 6 minutes 43 seconds with the twelve judges.
+
+Release run of commit b01f66e
+-----------------------------
+
+A fresh clone of commit b01f66e, with the shift-mode judges in the ECO stage, ran ``make
+signoff SIGNOFF_ARGS=--release`` in 54 minutes with an empty ``HOME``. The flow built the whole
+layout anew. The ECO stage judged twelve sessions and met every target in its first round
+(shift hold after the repair +35.0, +20.4 and +12.6 ps at SS, TT and FF), and ``6_final.def``
+came out equal to release 1.1's (sha256 ``0c5d55cc...``). The sign-off command passed::
+
+    PASS  faults       9 of 9 items passed, 455 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The hand-off check (``check: 0 failures``), scan shift (16 of 16), the four-state reset check
+(8 seeds), the scheduler test (4 of 4), the bench with assertions (12 of 12) and the cell,
+clock and hold reports passed. The drop-counter test failed as before (``counter race: 4
+passed, 5 failed``), so ``make signoff`` ended with an error. CI passed on the same commit in
+5 minutes 19 seconds in a fresh clone.
