@@ -135,6 +135,8 @@ BENCH_RTL_DIR ?= rtl
 BENCH_RTL = $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(RTL_FILES))
 BENCH_TIMEOUT ?= 600
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TB_DIR ?= tb
+BENCH_TB = $(patsubst tb/%,$(BENCH_TB_DIR)/%,$(BENCH_FILES))
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_MODELS = -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -151,7 +153,7 @@ bench-assert:
 	for plusarg in $(BENCH_RUNS); do \
 	  name=$${plusarg#+test=}; log=$(BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	    --timescale 1ns/1ps --cache $(BENCH_DIR)/cache $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	    --timescale 1ns/1ps --cache $(BENCH_DIR)/cache $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
 	    --top $(BENCH_TOP) --seed $(SIM_SEED) $$plusarg +period_ns=0.941 > $$log 2>&1; \
 	  code=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  failed=$$(grep -c 'ProcAssertFail\|assertion failed' $$log); \
