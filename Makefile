@@ -216,17 +216,17 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	cat $(FLOW_DIR)/own_checks.log; \
 	exit $$status
 
-# RTL changes after the freeze: the patches in eco/ on a copy of rtl/, then the simulator's checks of
-# the RTL on that copy. A hunk whose context does not match in full stops the target. Every check runs,
-# and the target fails if any of them failed.
+# RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
+# simulator's checks of the RTL on those copies. A hunk whose context does not match in full stops the
+# target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
-ECO_RTL_PATCHES := eco/counter_drops.patch
+ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch
 
 .PHONY: eco-rtl
 eco-rtl:
-	rm -rf $(ECO_RTL_DIR)/rtl
+	rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb
 	mkdir -p $(ECO_RTL_DIR)
-	cp -r rtl $(ECO_RTL_DIR)/rtl
+	cp -r rtl tb $(ECO_RTL_DIR)
 	for file in $(abspath $(ECO_RTL_PATCHES)); do \
 	  patch -p1 -d $(ECO_RTL_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
@@ -234,7 +234,8 @@ eco-rtl:
 	$(MAKE) counter-race COUNTER_RTL_DIR=$(ECO_RTL_DIR)/rtl COUNTER_DIR=$(ECO_RTL_DIR)/counter_race || status=1; \
 	$(MAKE) scheduler-class SCHEDULER_RTL_DIR=$(ECO_RTL_DIR)/rtl SCHEDULER_DIR=$(ECO_RTL_DIR)/scheduler_class || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
-	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
+	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
+	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
 	exit $$status
 
 # CI: the bench with coverage and mutants, the flow through global placement with its checks,

@@ -256,11 +256,15 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
 The testbench has two known weaknesses. The R6 path that drops the words of a cut segment
 after the reset, up to the next first word, is not reached. At the minimum length of
 ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
-shorter pulse would reach it. The bench's scoreboard also checks the unknown-label count
-(counter 6) only as at least the model's count, and the disabled-flow count (counter 7) only
-in its sum with counter 6, so the bench passes both on the frozen RTL and with the drop-counter
-patch. Only the directed test ``tests/counter_race_tb.sv`` tells the two drops apart, and it
-fails on the frozen RTL (run record Drop-counter RTL patch).
+shorter pulse would reach it. The bench's reference model also counts a packet whose label
+only a disabled flow holds as a disabled-flow drop, as the frozen RTL does and the interface
+specification does not, and its scoreboard checks the unknown-label count (counter 6) only as
+at least the model's count and the disabled-flow count (counter 7) only in its sum with
+counter 6. The bench therefore passes both on the frozen RTL and with the drop-counter patch,
+and only the directed test ``tests/counter_race_tb.sv`` tells the two drops apart on the
+frozen design. The bench's fix goes with the RTL's, as ``eco/bench_drop_counters.patch``. It
+checks both counts exactly, and it fails the ``apb`` run on the frozen RTL and passes all
+twelve runs on the patched one (run record Drop-counter RTL patch).
 
 The bench run ``mixed_rate`` does not catch the removal of class 3 alone from the scheduler
 (S2), and still passes with only classes 0 to 2. The directed test

@@ -691,9 +691,10 @@ the same limits and lists the released database as frozen, so that the cells and
 moved are counted. The chip must then take every view from the ECO's database. No change has
 been asked for since the release, so there is no ECO yet.
 
-The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``.
-``make eco-rtl`` applies it to a copy of the RTL and runs the drop-counter, scheduler, reset
-and bench checks there, and all of them pass (run record Drop-counter RTL patch). A synthesis
+The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``,
+with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
+copies of the RTL and the bench and runs the drop-counter, scheduler, reset and bench checks
+there, and all of them pass (run record Drop-counter RTL patch). A synthesis
 of the patched copy changes the input cones of three registers of the sequence unit, about 21
 cells, so the ECO would be small. The released views still count as the frozen RTL does.
 

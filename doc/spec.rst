@@ -1036,6 +1036,7 @@ database still rebuilds from its own commit:
   change).
 
 No change has been asked for since the release, so there is no ECO configuration yet. The
-fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``. ``make
-eco-rtl`` applies it to a copy of ``rtl/`` and runs the drop-counter, scheduler, reset and
-bench checks on that copy (run record Drop-counter RTL patch).
+fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``, with
+the bench's matching change as ``eco/bench_drop_counters.patch``. ``make eco-rtl`` applies both
+to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, reset and bench checks
+on them (run record Drop-counter RTL patch).

@@ -45,6 +45,43 @@ the directed test is the only check of the split. A target that fails is seen on
 patch applied the target fails on the drop-counter test, and a patch whose hunk does not
 match stops it before any check runs.
 
+Bench patch
+-----------
+
+The bench's reference model counted a packet whose label only a disabled flow holds as a
+disabled-flow drop, as the frozen RTL does, where the specification (section Packets) counts
+it as an unknown label. The model predates that rule, and the loose scoreboard check above
+hid the difference. ``eco/bench_drop_counters.patch`` changes the bench together with the RTL:
+
+* the model counts every packet that matches no enabled flow as an unknown label;
+* the scoreboard checks counters 6 and 7 exactly wherever the bench knows the order;
+* where a resynchronization meets a disable and the packet is dropped, its lookup may fall
+  before the disable (a disabled-flow drop) or after it (an unknown label), and the model
+  takes the counter that moved;
+* the ``apb`` run sends five packets under the label that only the disabled flow 0 still
+  holds, 100 cycles after the disable, and reads the counters.
+
+``make eco-rtl`` now copies ``tb/`` as well and runs the bench with the assertions from the
+patched copy. A first version of the patch kept the model's disabled-flow drop in the
+resynchronization case and failed ``catchup`` on the patched RTL (4 unknown labels where 4
+disabled-flow drops were expected), which the third item fixed. Without the fourth item the
+patched bench also passed on the frozen RTL, since no run sent packets under a disabled
+flow's label while the counters were checked.
+
+================== =============================================== ======================
+bench              frozen RTL                                      patched RTL
+================== =============================================== ======================
+frozen bench       12 of 12 runs pass                              12 of 12 runs pass
+patched bench      11 of 12, ``apb`` fails: ``label drops 0 and    12 of 12 runs pass
+                   disabled drops 5, expected 5 unknown and 0 for
+                   disabled flows``
+================== =============================================== ======================
+
+The frozen RTL's run used ``make -f tools/sim.mk bench-assert`` with ``BENCH_TB_DIR`` pointed
+at the patched copy. The bench finds only the first departure. A disable in the decision
+cycle is a race whose outcome the bench allows either way, so the directed test stays the
+only check of the second.
+
 Size of the change
 ------------------
 
@@ -69,4 +106,4 @@ database the ECO would add about 21 cells and one load on each ``select`` and
 stitching their chains again, and leaving them in place costs nothing but area.
 
 Not run: equivalence between the frozen and the patched netlist, the layout flow, the
-sign-off command on the patched copy, coverage and mutants.
+sign-off command on the patched copies, coverage and mutants.
