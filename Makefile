@@ -129,7 +129,7 @@ define eco_judge
 	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_MODE=shift \
 	    JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_shift_$$corner.txt FLOW_DIR=$(abspath flow) \
 	    RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=$(2) SDC_FILE=$(abspath $(SDC_SHIFT)) \
-	    openroad -no_splash -exit flow/eco_judge.tcl > $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log 2>&1 || exit 1; \
+	    openroad -no_splash -threads 1 -exit flow/eco_judge.tcl > $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log 2>&1 || exit 1; \
 	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log; \
 	done
 endef
@@ -174,13 +174,13 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	  -r flow/stream.py > $(FLOW_DIR)/6_final_gds.log 2>&1
 
 $(FLOW_DIR)/6_final.spef: $(STAMP_DIR)/spef
-	RESULTS_DIR=$(abspath $(FLOW_DIR)) openroad -no_splash -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
+	RESULTS_DIR=$(abspath $(FLOW_DIR)) openroad -no_splash -threads 1 -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
 
 # CI: the flow through global placement, held to its constraints, macros and supplies. A constraint
 # that matches nothing is only a warning when the SDC is read, so the log is searched for it.
 ci-place: $(FLOW_DIR)/3_2_global_place.def
 	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=3_2_global_place.def \
-	  SDC_FILE=$(abspath $(SDC_FUNC)) openroad -exit flow/check_stage.tcl > $(FLOW_DIR)/check_stage.log 2>&1 \
+	  SDC_FILE=$(abspath $(SDC_FUNC)) openroad -threads 1 -exit flow/check_stage.tcl > $(FLOW_DIR)/check_stage.log 2>&1 \
 	  || { grep "^check:" $(FLOW_DIR)/check_stage.log; exit 1; }
 	! grep -E "STA-(0366|0367|0368|0369|0370|0371|0471)|not found" $(FLOW_DIR)/check_stage.log
 	grep "^check:" $(FLOW_DIR)/check_stage.log
@@ -269,14 +269,14 @@ check-floorplan: $(FLOW_DIR)/3_3_place.def
 
 # The last netlist of the CI flow against the RTL
 $(FLOW_DIR)/3_2_global_place.v: $(STAMP_DIR)/placed_netlist
-	NETLIST_DEF=$(FLOW_DIR)/3_2_global_place.def NETLIST_OUT=$@ openroad -exit flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1
+	NETLIST_DEF=$(FLOW_DIR)/3_2_global_place.def NETLIST_OUT=$@ openroad -threads 1 -exit flow/write_netlist.tcl > $(FLOW_DIR)/write_netlist.log 2>&1
 
 equivalence: $(FLOW_DIR)/3_2_global_place.v
 	$(call prove_equivalence,$(FLOW_DIR)/3_2_global_place.v)
 
 image: $(FLOW_DIR)/6_final.def
 	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $(FLOW_DIR))/final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+	  openroad -no_splash -threads 1 -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/stages $(STAMP_DIR)
@@ -332,7 +332,7 @@ views:
 # which runs offscreen. The copies in doc/images are cut to 64 colours to stay small.
 IMAGE_DEF ?= $(FLOW_DIR)/6_final.def
 IMAGE_DIR ?= $(FLOW_DIR)
-IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads 1 -exit
 
 $(IMAGE_DIR)/integration_layout.png: $(IMAGE_DEF) flow/image_integration.tcl
 	IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) flow/image_integration.tcl > $(IMAGE_DIR)/image_integration.log 2>&1
