@@ -304,6 +304,11 @@ handoff: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/minehead_iwf.spef
 	cp $(SDC_FUNC) $(HANDOFF_DIR)/minehead_iwf_func.sdc
 	cp $(SDC_SHIFT) $(HANDOFF_DIR)/minehead_iwf_shift.sdc
+	$(MAKE) handoff-check
+
+# The views' check alone, on the views in HANDOFF_DIR and the layout in FLOW_DIR
+.PHONY: handoff-check
+handoff-check:
 	HANDOFF_STEP=check $(HANDOFF_RUN) > $(HANDOFF_DIR)/handoff_check.log 2>&1; status=$$?; \
 	grep "^check:" $(HANDOFF_DIR)/handoff_check.log || tail -20 $(HANDOFF_DIR)/handoff_check.log; \
 	test $$status -eq 0 && grep -qx "check: 0 failures" $(HANDOFF_DIR)/handoff_check.log

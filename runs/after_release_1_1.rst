@@ -2,9 +2,10 @@ Own checks after release 1.1
 ============================
 
 These runs read the release layout (``6_final.def``, sha256 ``0c5d55cc...``) and change
-nothing in it. They add a planted fault for the worst-path report, renew that report for the
-shift-mode constraints of release 1.1, measure how hold between registers depends on the
-slew at the clock pins, and add the shift mode to the ECO stage's judges.
+nothing in it. They add planted faults for the worst-path report and the hand-off check, renew
+the worst-path report for the shift-mode constraints of release 1.1, measure how hold between
+registers depends on the slew at the clock pins, and add the shift mode to the ECO stage's
+judges.
 
 Worst-path report seen to fail
 ------------------------------
@@ -40,6 +41,27 @@ clean report in a copy without that folder, which failed at its last step::
 Every other check of that run passed, and every recorded figure equalled the record. The
 fault's command now makes its folder first. With the folder removed from the working build,
 the copy of the configuration gave ``PASS faults 7 of 7 items passed, 426 s``.
+
+Hand-off check seen to fail
+---------------------------
+
+The check that ends ``make handoff`` compares each timing model's port arcs with the routed
+layout's own port timing at that corner, and it had no planted fault. ``make handoff-check``
+now runs that check alone on a views folder, and ``tests/cases/model_timing.py`` writes a copy
+of ``build/handoff`` in which the SS model's setup of ``apb_psel`` to ``pclk`` is 60 ps shorter
+than the layout's, a model that would promise the chip slack the block doesn't have. The check
+then fails on that arc alone::
+
+    check: FAIL timing SS: input apb_psel from pclk, model 333.3 ps, layout 393.3 ps
+    check: timing SS 511 ports, 514 arcs compared, worst difference -60.00 ps at input apb_psel (pclk), 1 arcs off by more than 5 ps or 3%
+    check: 1 failures
+
+It stands in the sign-off configuration as the fault ``model_timing``. The check takes 4
+seconds, so it runs in every whole sign-off run, not only at releases. The first trial of the
+``faults`` check failed with ``the command fails without the fault``, because the working
+build folder still held the planted copy from a trial, as with the worst-path fault above.
+With that folder removed it gave ``PASS faults 7 of 7 items passed, 48 s`` (the three faults
+marked for releases did not run).
 
 Worst paths with the shift constraints of release 1.1
 -----------------------------------------------------

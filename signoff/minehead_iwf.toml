@@ -165,6 +165,13 @@ patch = "tests/cases/scheduler_class3.patch"
 command = "make -f tools/sim.mk scheduler-class SCHEDULER_DIR=build/faults/scheduler_class3/sim"
 says = "scheduler class: 0 passed, 4 failed"
 
+[[fault]]
+name = "model_timing"
+build = "python3 tests/cases/model_timing.py"
+command = "dir=build/faults/model_timing/handoff; test -d $dir || dir=build/handoff; make handoff-check HANDOFF_DIR=$dir"
+says = "check: FAIL timing SS: input apb_psel from pclk"
+needs = ["build/flow/6_final.def", "build/handoff/minehead_iwf.v", "build/handoff/minehead_iwf.gds", "build/handoff/minehead_iwf.spef"]
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
