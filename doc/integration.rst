@@ -17,7 +17,7 @@ east edge, and APB and scan pins on the north edge. The south edge has no pins.
    from the release layout of commit a2a2bba.
 
 Every figure below comes from the release layout, which ``make gds`` builds from commit
-a2a2bba and from every later commit up to b01f66e. The whole sign-off runs of commits
+a2a2bba and from every later commit up to 2c855a8. The whole sign-off runs of commits
 a2a2bba and beffabc judged it with SIGNOFF PASS and the same figures (run records Closure on
 the full lock and Release 1.1). A figure from their reports is marked (s). A figure from the
 project's own scripts on the same layout names the script, and one read from the layout's own

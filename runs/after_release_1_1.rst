@@ -175,3 +175,24 @@ The hand-off check (``check: 0 failures``), scan shift (16 of 16), the four-stat
 clock and hold reports passed. The drop-counter test failed as before (``counter race: 4
 passed, 5 failed``), so ``make signoff`` ended with an error. CI passed on the same commit in
 5 minutes 19 seconds in a fresh clone.
+
+Release run of commit 2c855a8
+-----------------------------
+
+Commit 2c855a8 adds the bench patch for the drop counters (run record Drop-counter RTL patch),
+names one thread on every OpenROAD command, and adds the hand-off check's planted fault. A
+fresh clone with an empty ``HOME`` ran ``make signoff SIGNOFF_ARGS=--release`` in 54 minutes.
+Every stage ran anew, and ``5_3_eco.def`` and ``6_final.def`` came out equal to release 1.1's
+(sha256 ``bbed8baa...`` and ``0c5d55cc...``). The ECO stage's judges read the figures above.
+The sign-off command caught all ten planted faults::
+
+    PASS  faults       10 of 10 items passed, 451 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The hand-off check (``check: 0 failures``), scan shift (16 of 16), the four-state reset check
+(8 seeds), the scheduler test (4 of 4), the bench with assertions (12 of 12) and the cell,
+clock and hold reports passed. The drop-counter test failed as before (``counter race: 4
+passed, 5 failed``), so ``make signoff`` ended with an error. ``make eco-rtl`` is not part of
+``make signoff`` and did not run here.
+
