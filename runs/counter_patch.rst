@@ -82,6 +82,34 @@ at the patched copy. The bench finds only the first departure. A disable in the 
 cycle is a race whose outcome the bench allows either way, so the directed test stays the
 only check of the second.
 
+Sign-off's RTL checks on the patched copies
+-------------------------------------------
+
+To see what an ECO's own sign-off would find on the RTL, a scratch clone of commit 62bc2ce
+had both patches applied in place, with no ECO configuration, and ran ``signoff run --only
+lock,design,bench,coverage,mutants`` with an empty ``HOME`` in 2 minutes 22 seconds. All five
+checks passed::
+
+    PASS  bench        18 of 18 items passed, 19 s
+    PASS  coverage     3 of 3 items passed, 21 s
+    PASS  mutants      2 of 2 items passed, 140 s
+
+================= ============================ ============================
+figure            frozen RTL (release record)  patched copies
+================= ============================ ============================
+lines covered     99.2%                        99.2% (1,308 of 1,318)
+branches covered  98.0%                        98.0% (527 of 538)
+mutants, all      29 of 30                     29 of 30
+mutants, control  16 of 20                     17 of 20 (2 proved equivalent)
+egress rate       115.21 Gb/s                  115.21 Gb/s
+latency           14.956 ns                    14.956 ns
+================= ============================ ============================
+
+The survivors are those of the frozen RTL, two lines further down in the patched sequence
+unit (``sequence_unit.sv:425``, ``:497`` and ``:555``, and ``apb_bridge.sv:78``). The frozen
+RTL's survivor in ``playout_unit.sv:365`` was proved equivalent this time. This run is not a
+sign-off of the patch, since the netlist, the layout and every later check were not run.
+
 Size of the change
 ------------------
 
@@ -105,5 +133,5 @@ database the ECO would add about 21 cells and one load on each ``select`` and
 ``flow_enable`` bit. The two registers are scan flops, so removing them would also mean
 stitching their chains again, and leaving them in place costs nothing but area.
 
-Not run: equivalence between the frozen and the patched netlist, the layout flow, the
-sign-off command on the patched copies, coverage and mutants.
+Not run: equivalence between the frozen and the patched netlist, the layout flow, and the
+sign-off command's checks beyond the RTL on the patched copies.
