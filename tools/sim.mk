@@ -59,6 +59,8 @@ XCHECK_DIR ?= build/xcheck
 XCHECK_RTL_DIR ?= rtl
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
+# Every output the bench declares, and the bench's own checks as one more
+XCHECK_CHECKS = $(shell awk '/localparam int OUTPUTS = [0-9]+;/ { print $$5 + 1 }' tests/reset_xcheck_tb.sv)
 
 # Each seed starts the clocks at other phases
 xcheck:
@@ -70,7 +72,7 @@ xcheck:
 	    $(XCHECK_DIR)/cell_names.v $(XCHECK_RTL) --top reset_xcheck_tb --seed $$seed > $$log 2>&1 || \
 	    { code=$$?; grep -v '^warning: ce_in' $$log | tail -n 40; \
 	      echo "xcheck: seed $$seed, the simulator ended with $$code"; status=1; continue; }; \
-	  grep -q '^reset xcheck: 10 passed, 0 failed' $$log || \
+	  grep -q '^reset xcheck: $(XCHECK_CHECKS) passed, 0 failed' $$log || \
 	    { echo "xcheck: seed $$seed, no passing result in $$log"; status=1; }; \
 	  echo "seed $$seed: $$(grep '^reset xcheck:' $$log)"; \
 	done; \
@@ -80,9 +82,10 @@ xcheck:
 COUNTER_DIR ?= build/counter_race
 COUNTER_RTL_DIR ?= rtl
 COUNTER_TIMEOUT ?= 60
+COUNTER_CASES := 9
 COUNTER_RTL = $(patsubst rtl/%,$(COUNTER_RTL_DIR)/%,$(RTL_FILES))
 
-# The run passes only if the simulator ends with 0 and the one result line counts no failure
+# The run passes only if the simulator ends with 0 and the one result line counts every case passed
 counter-race:
 	$(call kit_copies,$(COUNTER_DIR))
 	@log=$(COUNTER_DIR)/counter_race.log; \
@@ -92,7 +95,7 @@ counter-race:
 	  $(COUNTER_RTL) --top counter_race_tb --seed $(SIM_SEED) > $$log 2>&1; \
 	code=$$?; \
 	results=$$(grep -c '^counter race: [0-9]* passed, [0-9]* failed$$' $$log); \
-	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^counter race: [0-9]* passed, 0 failed$$' $$log; then \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^counter race: $(COUNTER_CASES) passed, 0 failed$$' $$log; then \
 	  grep '^counter race:' $$log; \
 	else \
 	  grep '^FAIL \|^ERROR' $$log; \
@@ -107,6 +110,7 @@ counter-race:
 SCHEDULER_DIR ?= build/scheduler_class
 SCHEDULER_RTL_DIR ?= rtl
 SCHEDULER_TIMEOUT ?= 60
+SCHEDULER_CASES := 4
 SCHEDULER_RTL = $(patsubst rtl/%,$(SCHEDULER_RTL_DIR)/%,$(RTL_FILES))
 
 scheduler-class:
@@ -118,7 +122,7 @@ scheduler-class:
 	  $(SCHEDULER_RTL) --top scheduler_class_tb --seed $(SIM_SEED) > $$log 2>&1; \
 	code=$$?; \
 	results=$$(grep -c '^scheduler class: [0-9]* passed, [0-9]* failed$$' $$log); \
-	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^scheduler class: [0-9]* passed, 0 failed$$' $$log; then \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^scheduler class: $(SCHEDULER_CASES) passed, 0 failed$$' $$log; then \
 	  grep '^PASS \|^scheduler class:' $$log; \
 	else \
 	  grep '^PASS \|^FAIL \|^ERROR' $$log | head -n 40; \
