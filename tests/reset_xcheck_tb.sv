@@ -14,7 +14,7 @@ module reset_xcheck_tb;
   localparam int TAIL_CYCLES = 300;
   localparam logic [31:0] ID_VALUE = 32'h4D48_0001;
   localparam logic [19:0] LABEL = 20'h1_2345;
-  localparam int OUTPUTS = 9;
+  localparam int OUTPUTS = 11;
 
   logic         clk_pkt = 1'b0;
   logic         clk_odu = 1'b0;
@@ -132,7 +132,7 @@ module reset_xcheck_tb;
 
   // Checks, each output in the middle of its own clock's cycle
   string output_name [OUTPUTS] = '{"pkt_tready", "odu_valid", "odu_sos", "odu_ais", "odu_sof", "odu_mfs",
-                                   "apb_pready", "apb_pslverr", "scan_out"};
+                                   "apb_pready", "apb_pslverr", "scan_out", "odu_flow", "odu_sof_lane"};
   int unknown_cycles [OUTPUTS];
   int checked_cycles [OUTPUTS];
   realtime first_unknown [OUTPUTS];
@@ -147,8 +147,8 @@ module reset_xcheck_tb;
     if ($isunknown(value)) begin
       if (unknown_cycles[index] == 0) begin
         first_unknown[index] = $realtime;
-        if (index == 8) begin
-          $error("scan_out is %b at %0.3f ns, after every reset", value, $realtime);
+        if (index >= 8) begin
+          $error("%s is %b at %0.3f ns, after every reset", output_name[index], value, $realtime);
         end
         else begin
           $error("%s is %b at %0.3f ns, after every reset", output_name[index], value[0], $realtime);
@@ -169,6 +169,8 @@ module reset_xcheck_tb;
     check(3, 16'(odu_ais));
     check(4, 16'(odu_sof));
     check(5, 16'(odu_mfs));
+    check(9, 16'(odu_flow));
+    check(10, 16'(odu_sof_lane));
   end
 
   always @(negedge pclk) begin
