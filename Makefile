@@ -120,16 +120,19 @@ ECO_CORNERS := slow typical fast
 ECO_JUDGED = $(foreach corner,$(ECO_CORNERS),$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$(corner).txt \
   $(abspath $(FLOW_DIR))/5_3_eco_$(1)_shift_$(corner).txt)
 
+# A session that fails sets the layout aside, as a shortfall does, so that a rerun never takes it as judged
+ECO_STOP = { test ! -f $@ || mv $@ $@.failed; exit 1; }
+
 # $(1) before or after, $(2) DEF, $(3) SPEF
 define eco_judge
 	for corner in $(ECO_CORNERS); do \
 	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_$$corner.txt \
-	    $(call route_stage,flow/eco_judge.tcl,$(2),$(FLOW_DIR)/5_3_eco_$(1)_$$corner.log) || exit 1; \
+	    $(call route_stage,flow/eco_judge.tcl,$(2),$(FLOW_DIR)/5_3_eco_$(1)_$$corner.log) || $(ECO_STOP); \
 	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_$$corner.log; \
 	  CORNERS=$$corner CLOCK_TREE_BUILT=1 JUDGE_SPEF=$(3) JUDGE_MODE=shift \
 	    JUDGE_OUT=$(abspath $(FLOW_DIR))/5_3_eco_$(1)_shift_$$corner.txt FLOW_DIR=$(abspath flow) \
 	    RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=$(2) SDC_FILE=$(abspath $(SDC_SHIFT)) \
-	    openroad -no_splash -threads 1 -exit flow/eco_judge.tcl > $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log 2>&1 || exit 1; \
+	    openroad -no_splash -threads 1 -exit flow/eco_judge.tcl > $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log 2>&1 || $(ECO_STOP); \
 	  grep '^judge:' $(FLOW_DIR)/5_3_eco_$(1)_shift_$$corner.log; \
 	done
 endef
@@ -146,9 +149,9 @@ $(FLOW_DIR)/5_3_eco.def: $(STAMP_DIR)/eco
 	for round in 1 2 3; do \
 	  JUDGE_FILES="$(call ECO_JUDGED,before)" ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
 	    ECO_SETUP_EXTRA=$$setup_extra ECO_HOLD_EXTRA=$$hold_extra CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
-	    $(call route_stage,flow/eco.tcl,5_2_route.def,$(FLOW_DIR)/5_3_eco.log) || exit 1; \
+	    $(call route_stage,flow/eco.tcl,5_2_route.def,$(FLOW_DIR)/5_3_eco.log) || $(ECO_STOP); \
 	  $(call eco_judge,after,5_3_eco.def,5_3_eco.spef); \
-	  shortfall=$$($(ECO_SHORTFALL)) || { echo "eco: the judged figures are unreadable"; mv $@ $@.failed; exit 1; }; \
+	  shortfall=$$($(ECO_SHORTFALL)) || { echo "eco: the judged figures are unreadable"; $(ECO_STOP); }; \
 	  echo "eco: round $$round with extra margins $$setup_extra and $$hold_extra ps, shortfall $$shortfall ps"; \
 	  test "$$shortfall" = "0.0 0.0" && exit 0; \
 	  setup_extra=$$(echo "$$setup_extra $$shortfall" | awk '{ print $$1 + $$2 }'); \
@@ -158,6 +161,13 @@ $(FLOW_DIR)/5_3_eco.def: $(STAMP_DIR)/eco
 
 $(FLOW_DIR)/6_final.def: $(STAMP_DIR)/finish
 	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_3_eco.def,$(FLOW_DIR)/6_final.log)
+
+# The final stage's script alone, on the 5_3_eco.def in FLOW_DIR, without the stages before it
+.PHONY: finish-stage
+finish-stage:
+	@test -f $(FLOW_DIR)/5_3_eco.def || { echo "finish-stage: no $(FLOW_DIR)/5_3_eco.def"; exit 1; }
+	CLOCK_TREE_BUILT=1 $(call route_stage,flow/finish.tcl,5_3_eco.def,$(FLOW_DIR)/6_final.log) \
+	  || { grep -E "^(Error|\[ERROR)" $(FLOW_DIR)/6_final.log; exit 1; }
 
 $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.def ;
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.def ;
@@ -176,15 +186,24 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/gds
 $(FLOW_DIR)/6_final.spef: $(STAMP_DIR)/spef
 	RESULTS_DIR=$(abspath $(FLOW_DIR)) openroad -no_splash -threads 1 -exit flow/extract.tcl > $(FLOW_DIR)/6_final_spef.log 2>&1
 
-# CI: the flow through global placement, held to its constraints, macros and supplies. A constraint
-# that matches nothing is only a warning when the SDC is read, so the log is searched for it.
+# CI: the flow through global placement, held to its constraints, macros and supplies, and to the
+# floorplan and scan targets
 ci-place: $(FLOW_DIR)/3_2_global_place.def
-	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=3_2_global_place.def \
-	  SDC_FILE=$(abspath $(SDC_FUNC)) openroad -threads 1 -exit flow/check_stage.tcl > $(FLOW_DIR)/check_stage.log 2>&1 \
-	  || { grep "^check:" $(FLOW_DIR)/check_stage.log; exit 1; }
-	! grep -E "STA-(0366|0367|0368|0369|0370|0371|0471)|not found" $(FLOW_DIR)/check_stage.log
-	grep "^check:" $(FLOW_DIR)/check_stage.log
+	$(MAKE) check-stage
 	python3 scripts/check_floorplan $(FLOW_DIR)/3_2_global_place.def
+
+# The placed stage against CHECK_SDC. A constraint that matches nothing is only a warning when the SDC
+# is read, so the log is searched for it.
+CHECK_SDC ?= $(SDC_FUNC)
+CHECK_LOG ?= $(FLOW_DIR)/check_stage.log
+.PHONY: check-stage
+check-stage:
+	@test -f $(FLOW_DIR)/3_2_global_place.def || { echo "check-stage: no placed layout $(FLOW_DIR)/3_2_global_place.def"; exit 1; }
+	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) STAGE_INPUT=3_2_global_place.def \
+	  SDC_FILE=$(abspath $(CHECK_SDC)) openroad -threads 1 -exit flow/check_stage.tcl > $(CHECK_LOG) 2>&1 \
+	  || { grep "^check:" $(CHECK_LOG); exit 1; }
+	! grep -E "STA-(0366|0367|0368|0369|0370|0371|0471)|not found" $(CHECK_LOG)
+	grep "^check:" $(CHECK_LOG)
 
 # Sign-off of the final layout: the project's own checks, then the sign-off command. Every check runs,
 # and the target fails if any of them failed.

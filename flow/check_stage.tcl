@@ -23,6 +23,7 @@ if {$open_ends} { lappend faults "$open_ends unconstrained endpoints" }
 
 # Macros: placed and fixed, inside the core, on the grid, facing east or west, apart from each other
 set core [$block getCoreArea]
+set grid [expr {[[ord::get_db_tech] hasManufacturingGrid] ? [[ord::get_db_tech] getManufacturingGrid] : 1}]
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "$name leaves the core"
   }
-  if {[$box xMin] % 1 || [$box yMin] % 1} {
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend faults "$name is off the manufacturing grid"
   }
   foreach other $boxes {

@@ -14,8 +14,15 @@ filler_placement $fillers
 global_connect
 check_placement
 
-check_antennas
+# ASAP7's technology LEF has no antenna rules, so a violation here is a fault of the flow.
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+  error "finish: $antenna_violations antenna violations"
+}
 detailed_route -check_only -output_drc $results/6_final_drc.rpt
+if {[file size $results/6_final_drc.rpt] > 0} {
+  error "finish: routing rule violations in $results/6_final_drc.rpt"
+}
 hook final_wiring
 
 write_def $results/6_final.def

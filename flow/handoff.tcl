@@ -700,13 +700,82 @@ if {[dict exists $clock_to_output SS]} {
   fail "lib SS: no clock-to-output arcs"
 }
 
-# Sizes of the views
-foreach name {minehead_iwf.lef minehead_iwf_SS.lib minehead_iwf_TT.lib minehead_iwf_FF.lib minehead_iwf.v minehead_iwf.gds minehead_iwf.spef} {
-  if {[file exists $handoff/$name]} {
-    puts "check: size $name [file size $handoff/$name] bytes"
-  } else {
+# Every view there and not empty, and the ones read nowhere above at least of their kind
+proc head_of {file bytes} {
+  set channel [open $file rb]
+  set text [read $channel $bytes]
+  close $channel
+  return $text
+}
+foreach name {minehead_iwf.lef minehead_iwf_SS.lib minehead_iwf_TT.lib minehead_iwf_FF.lib minehead_iwf.v minehead_iwf.gds
+              minehead_iwf.spef minehead_iwf_func.sdc minehead_iwf_shift.sdc minehead_iwf.pins.txt} {
+  if {![file exists $handoff/$name]} {
     fail "view $name missing"
+  } elseif {[file size $handoff/$name] == 0} {
+    fail "view $name is empty"
+  } else {
+    puts "check: size $name [file size $handoff/$name] bytes"
   }
+}
+if {[file exists $handoff/minehead_iwf.gds] && [binary encode hex [head_of $handoff/minehead_iwf.gds 4]] ne "00060002"} {
+  fail "gds: no GDSII header"
+}
+if {[file exists $handoff/minehead_iwf.spef] && ![regexp {^\*SPEF.*\n\*DESIGN "?minehead_iwf"?} [head_of $handoff/minehead_iwf.spef 4096]]} {
+  fail "spef: no SPEF header for minehead_iwf"
+}
+if {[file exists $handoff/minehead_iwf.v] && ![regexp -line {^module minehead_iwf\M} [head_of $handoff/minehead_iwf.v 65536]]} {
+  fail "netlist: no module minehead_iwf at its head"
+}
+
+# Both modes' constraints, each with its clocks
+foreach {mode clocks} {func {clk_pkt clk_odu pclk} shift {scan_clk}} {
+  set file $handoff/minehead_iwf_$mode.sdc
+  if {![file exists $file]} continue
+  set text [head_of $file [file size $file]]
+  foreach clock $clocks {
+    if {![regexp -line "^create_clock .*-name $clock\\M" $text]} {
+      fail "sdc $mode: no clock $clock"
+    }
+  }
+}
+
+# Pin order: every signal port listed once
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+if {[file exists $handoff/minehead_iwf.pins.txt]} {
+  set listed {}
+  foreach line [split [head_of $handoff/minehead_iwf.pins.txt [file size $handoff/minehead_iwf.pins.txt]] \n] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 6 || [lindex $line 0] ni {west east north}} {
+      fail "pin order: unreadable line '$line'"
+      continue
+    }
+    dict incr listed [lindex $line 3]
+  }
+  set unlisted {}
+  foreach port $signal_ports {
+    if {![dict exists $listed $port]} {
+      lappend unlisted $port
+    }
+  }
+  set twice {}
+  set foreign {}
+  dict for {port count} $listed {
+    if {$count > 1} {
+      lappend twice $port
+    }
+    if {$port ni $signal_ports} {
+      lappend foreign $port
+    }
+  }
+  if {[llength $unlisted] || [llength $twice] || [llength $foreign]} {
+    fail "pin order: [llength $unlisted] ports unlisted, [llength $twice] listed twice, [llength $foreign] not ports ([lrange [concat $unlisted $twice $foreign] 0 3])"
+  }
+  puts "check: pin order [dict size $listed] ports of [llength $signal_ports] signal ports"
 }
 
 puts "check: $failures failures"

@@ -14,7 +14,9 @@ if {![llength $paths]} {
   puts [format "hold %.1f %d %s" $slack $misses $endpoint]
 }
 
-# Hold buffers are named hold by the repair; taps, fillers, decaps and macros count as no cells.
+# Hold buffers are named hold by the repair. Delay cells count too, whatever their name, since the flow
+# uses them for hold alone, so a renamed repair still shows. Taps, fillers, decaps and macros count as no
+# cells.
 if {[info exists ::env(REPORT_AREA)]} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -26,7 +28,7 @@ if {[info exists ::env(REPORT_AREA)]} {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_cells
     }

@@ -172,6 +172,20 @@ command = "dir=build/faults/model_timing/handoff; test -d $dir || dir=build/hand
 says = "check: FAIL timing SS: input apb_psel from pclk"
 needs = ["build/flow/6_final.def", "build/handoff/minehead_iwf.v", "build/handoff/minehead_iwf.gds", "build/handoff/minehead_iwf.spef"]
 
+[[fault]]
+name = "sdc_unmatched"
+build = "python3 tests/cases/sdc_unmatched.py"
+command = "sdc=build/faults/sdc_unmatched/func.sdc; test -f $sdc || sdc=constraints/func.sdc; mkdir -p build/faults/sdc_unmatched && make check-stage CHECK_SDC=$sdc CHECK_LOG=build/faults/sdc_unmatched/check_stage.log"
+says = "port 'pkt_tuser' not found"
+needs = ["build/flow/3_2_global_place.def"]
+
+[[fault]]
+name = "route_short"
+build = "python3 tests/cases/route_short.py"
+command = "dir=build/faults/route_short; test -f $dir/5_3_eco.def || { dir=build/faults/route_short_clean; mkdir -p $dir && cp build/flow/5_3_eco.def $dir/; }; make finish-stage FLOW_DIR=$dir"
+says = "finish: routing rule violations"
+needs = ["build/flow/5_3_eco.def"]
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""A chain of hold buffers, over 10% of the cell area, spliced behind the first hold buffer of the routed DEF."""
+"""A chain of delay cells, over 10% of the cell area, spliced behind the first hold buffer of the routed DEF.
+
+The chain's cells are named as no repair names them, so the hold report must find them by their kind."""
 
 import math
 import os
@@ -27,8 +29,8 @@ for name in LEFS:
 with open(SOURCE) as source:
     lines = source.readlines()
 
-# Cell and hold-repair areas as the hold report counts them: instances named hold*, no taps,
-# fillers, decaps or macros
+# Cell and hold-repair areas as the hold report counts them: instances named hold* and delay cells, no
+# taps, fillers, decaps or macros
 cell_area = 0.0
 hold_area = 0.0
 first_hold = None
@@ -39,10 +41,10 @@ for line in lines[start + 1:end]:
     if words[:1] != ["-"] or words[2] not in sizes or re.match(r"^(TAPCELL|FILLER|DECAP)", words[2]):
         continue
     cell_area += sizes[words[2]]
-    if words[1].startswith("hold"):
+    if words[1].startswith("hold") or words[2].startswith("HB"):
         hold_area += sizes[words[2]]
-        if first_hold is None:
-            first_hold = line
+    if words[1].startswith("hold") and first_hold is None:
+        first_hold = line
 if first_hold is None:
     raise SystemExit(f"hold_chain: no hold buffer in {SOURCE}")
 
@@ -57,15 +59,15 @@ pattern = re.compile(rf"\( {re.escape(driver)} Y \)")
 moved = None
 for index in range(nets_start + 1, len(lines)):
     if pattern.search(lines[index]):
-        lines[index] = pattern.sub(f"( hold_chain_{count - 1} Y )", lines[index])
+        lines[index] = pattern.sub(f"( delay_chain_{count - 1} Y )", lines[index])
         moved = lines[index].split()[1]
         break
 if moved is None:
     raise SystemExit(f"hold_chain: no net driven by {driver}")
 
-cells = [f"    - hold_chain_{i} {BUFFER} + SOURCE TIMING + PLACED ( {x} {y} ) N ;\n" for i in range(count)]
-nets = [f"    - hold_chain_net_0 ( {driver} Y ) ( hold_chain_0 A ) + USE SIGNAL ;\n"]
-nets += [f"    - hold_chain_net_{i} ( hold_chain_{i - 1} Y ) ( hold_chain_{i} A ) + USE SIGNAL ;\n" for i in range(1, count)]
+cells = [f"    - delay_chain_{i} {BUFFER} + SOURCE TIMING + PLACED ( {x} {y} ) N ;\n" for i in range(count)]
+nets = [f"    - delay_chain_net_0 ( {driver} Y ) ( delay_chain_0 A ) + USE SIGNAL ;\n"]
+nets += [f"    - delay_chain_net_{i} ( delay_chain_{i - 1} Y ) ( delay_chain_{i} A ) + USE SIGNAL ;\n" for i in range(1, count)]
 
 lines[start] = f"COMPONENTS {int(lines[start].split()[1]) + count} ;\n"
 lines[nets_start] = f"NETS {int(lines[nets_start].split()[1]) + count} ;\n"

@@ -9,9 +9,10 @@ SOURCE = "build/handoff"
 TARGET = "build/faults/model_timing/handoff"
 SHIFT_PS = 60.0
 
-# The check reads only the size of the netlist, GDS and SPEF, so these stay links
+# The check reads only the size and head of the netlist, GDS and SPEF, so these stay links
 LINKED = ["minehead_iwf.v", "minehead_iwf.gds", "minehead_iwf.spef"]
-COPIED = ["minehead_iwf.lef", "func_loads.sdc", "func_views.sdc"] + [
+COPIED = ["minehead_iwf.lef", "func_loads.sdc", "func_views.sdc", "minehead_iwf_func.sdc", "minehead_iwf_shift.sdc",
+          "minehead_iwf.pins.txt"] + [
     f"{kind}_{corner}{suffix}"
     for corner in ("SS", "TT", "FF")
     for kind, suffix in (("minehead_iwf", ".lib"), ("port_timing", ".txt"))
