@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed in two rounds, each given only the requirements and the plan.
-Concrete cases were worked through it and its budgets recomputed, and only faults that
-could be shown were reported, each with its failing case. The plan was
-then fixed, and the specification holds every fix below. Bench runs are named as in the
-specification, section Verification.
+The plan was reviewed in two rounds, each given only the requirements and the plan, and the
+layout changes after the freeze were later reviewed in the same way. Concrete cases were
+worked through it and its budgets recomputed, and only faults that could be shown were
+reported, each with its failing case. The plan was then fixed, and the specification holds
+every fix below. Bench runs are named as in the specification, section Verification.
 
 First round
 -----------
@@ -77,7 +77,9 @@ First round
      - The FIFO holds whole segments only. The scheduler treats it as full while either
        side is in reset, and after a FIFO reset the write side drops the rest of a segment
        in flight (counted) and restarts at a segment's first word.
-     - ``reset_alone`` (``rst_odu_n`` at each cycle of a segment transfer)
+     - ``reset_alone`` (``rst_odu_n`` at each cycle of a segment transfer). The path that
+       drops the rest of a cut segment after the reset is not reached (see the paragraph
+       below the tables).
    * - R7
      - SRAM clock pins tapped 20 to 30 ps early at the fast corner lead by 40 to 60 ps at
        the slow corner. With a 60 ps flop spread the ``clk_pkt`` skew over all sinks is
@@ -86,9 +88,10 @@ First round
      - Skew is measured at the slow corner over every sink, macro clock pins included. The
        SRAM clock pins lead by at most 20 ps and the flop spread is about 50 ps. Delay
        cells, about two a pin, meet the rest of the SRAM hold.
-     - no bench run (layout). ``scripts/clock_report`` on the first full pass: 37.5 ps of
-       ``clk_pkt`` skew at the slow corner over 8,358 sinks, SRAM clock pins within -12.2 and
-       +5.1 ps of their registers, and ``scripts/hold_report``
+     - no bench run (layout). ``scripts/clock_report`` on the release layout: 43.2 ps of
+       ``clk_pkt`` skew at the slow corner over 8,358 sinks, every SRAM clock pin 4.5 to
+       11.8 ps later than its registers, and ``scripts/hold_report`` (run record Own checks
+       after release 1.1, section Own reports on the release layout)
    * - R8
      - With a minimum input delay of 0 taken from the port's ideal edge, every west input
        needs its register's full clock latency (315 ps at the slow corner) in delay cells,
@@ -98,8 +101,10 @@ First round
        input needs about one delay cell, 20 um2 for all of them, on its own line of the
        hold budget. A non-zero minimum input delay was not adopted, because the interface
        gives none and 0 is the strict case.
-     - no bench run (layout). ``scripts/hold_report`` on the first full pass: hold met in
-       both modes at every corner with 320 um2 of hold-repair cells (4.4% of cell area)
+     - no bench run (layout). ``scripts/hold_report`` on the release layout: hold met in
+       both modes at SS, TT and FF with 385.3 um2 of hold-repair cells, 5.3% of the
+       7,315.7 um2 of standard cells (run record Own checks after release 1.1, section Own
+       reports on the release layout)
    * - R9
      - The loop cycle 1 budget of about 800 ps left out the skew between the label
        table's and the sequence unit's clock branches and the 5% derate on unshared clock

@@ -17,11 +17,12 @@ east edge, and APB and scan pins on the north edge. The south edge has no pins.
    from the release layout of commit a2a2bba.
 
 Every figure below comes from the release layout, which ``make gds`` builds from commit
-a2a2bba and from every later commit up to 2c855a8. The whole sign-off runs of commits
-a2a2bba and beffabc judged it with SIGNOFF PASS and the same figures (run records Closure on
-the full lock and Release 1.1). A figure from their reports is marked (s). A figure from the
-project's own scripts on the same layout names the script, and one read from the layout's own
-files names the file. The tables are laid out so that a later run only replaces the numbers.
+a2a2bba. Release runs in fresh clones of commits 8c26851, 8d29c5f, b01f66e and 2c855a8
+rebuilt it byte for byte (run records Release 1.1 and Own checks after release 1.1). The whole
+sign-off runs of commits a2a2bba and beffabc judged it with SIGNOFF PASS and the same figures
+(run records Closure on the full lock and Release 1.1). A figure from their reports is marked
+(s). A figure from the project's own scripts on the same layout names the script, and one read
+from the layout's own files names the file.
 
 
 Block and views
@@ -29,7 +30,9 @@ Block and views
 
 ``make handoff`` builds every view in ``build/handoff`` from the final layout in
 ``build/flow`` and checks the abstract and the timing models against the layout's ports and
-timing.
+timing. The same check wants every view present and not empty, the GDS, SPEF and netlist
+headers of the block, each mode's clocks in its SDC, and each of the 557 signal ports once in
+the pin order.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -602,10 +605,14 @@ Power and IR drop
 
 The activity comes from the bench run ``workload``, sustained full-rate traffic with every
 clock at its period, simulated without cell delays, so glitch power is left out. The SRAM
-power rests on the macros' typical views and the SRAM powers that the specification lists,
-so it is an estimate (section Typical-only SRAM views). The IR drop is given as a share of
-0.70 V, with ideal supplies at the M9 supply pins, against a limit of 3% per rail. The drop
-of the chip's grid up to those pins adds to it.
+row adds the 17.6 mW that the specification lists for the macros to the 37.8 mW that their
+typical Liberty views give at the workload's activity, about 3.0 mW for each 256x256, 256x32
+and 64x256 macro and 5.4 mW for each 64x64 FIFO macro (power report of the whole sign-off run
+of commit beffabc). The IR analysis took the same 68.2 mW in total, so every macro carries
+more than its listed power there, and the drop is conservative against those powers. The
+SRAM power rests on typical-only views, so it is an estimate (section Typical-only SRAM
+views). The IR drop is given as a share of 0.70 V, with ideal supplies at the M9 supply pins,
+against a limit of 3% per rail. The drop of the chip's grid up to those pins adds to it.
 
 
 Scan chains
@@ -703,8 +710,8 @@ Open
 ----
 
 * The drop counters depart from the interface specification (sections Registers and Where
-  requests meet) in two cases. The directed test ``tests/counter_race_tb.sv`` (``make -f
-  tools/sim.mk counter-race``, run by ``make signoff``) fails 5 of its 9 cases on the frozen
+  requests meet) in two cases. The directed test ``tests/counter_race_tb.sv``
+  (``make counter-race``, run by ``make signoff``) fails 5 of its 9 cases on the frozen
   RTL. A packet whose label matches only a disabled flow, for example label 0 after
   ``rst_pkt_n``, when every flow holds label 0 and is disabled, is counted as a disabled-flow
   drop (counter 7) instead of an unknown label (counter 6). A packet whose flow is disabled

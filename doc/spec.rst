@@ -833,7 +833,9 @@ cells repair hold. The logic estimate is checked on the first placed netlist.
 Hold
 ~~~~
 
-Hold-repair cells must stay under 10% of standard-cell area, about 550 um2.
+Hold-repair cells must stay under 10% of standard-cell area, about 550 um2. The hold report
+counts the repair's buffers and every delay cell, whatever its name, since the flow uses delay
+cells for hold alone.
 
 .. list-table:: Hold repair (estimates)
    :header-rows: 1
@@ -980,9 +982,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit e3e39c7, the last commit that changed ``rtl/``. The whole
-sign-off run of the layout built from it passed, with coverage at 99.2% of lines and 97.8% of
-branches, so no report called for a further RTL change. From here on an RTL change needs a
-reason from a report, a review finding or a failing test, and its commit names that reason.
+sign-off runs of the layouts built from it passed, and the record run of commit beffabc gave
+coverage of 99.2% of lines and 98.0% of branches (run record Release 1.1), so no report
+called for a further RTL change. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit names that reason.
 Coverage runs in CI from the freeze on.
 
 

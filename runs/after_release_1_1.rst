@@ -4,8 +4,8 @@ Own checks after release 1.1
 These runs read the release layout (``6_final.def``, sha256 ``0c5d55cc...``) and change
 nothing in it. They add planted faults for the worst-path report and the hand-off check, renew
 the worst-path report for the shift-mode constraints of release 1.1, measure how hold between
-registers depends on the slew at the clock pins, and add the shift mode to the ECO stage's
-judges.
+registers depends on the slew at the clock pins, add the shift mode to the ECO stage's
+judges, and make the own checks fail on bad inputs that they passed.
 
 Worst-path report seen to fail
 ------------------------------
@@ -196,3 +196,106 @@ clock and hold reports passed. The drop-counter test failed as before (``counter
 passed, 5 failed``), so ``make signoff`` ended with an error. ``make eco-rtl`` is not part of
 ``make signoff`` and did not run here.
 
+
+Own reports on the release layout
+---------------------------------
+
+``scripts/clock_report`` and ``scripts/hold_report`` on the release layout (``6_final.def``
+sha256 ``0c5d55cc...`` with its extracted SPEF), run in the working checkout of commit
+6b129f4, gave the figures of the README's tables. The rows at SS and the SRAM clock pins::
+
+    mode   clock         corner  sinks   SRAMs  earliest ps insertion ps    skew ps
+    func   clk_pkt       SS       8358      11        261.7        304.9       43.2
+    func   clk_odu       SS        483       2        155.8        169.5       13.7
+    func   pclk          SS         81       0        163.1        166.3        3.2
+    shift  scan_clk_pkt  SS       8358      11        290.0        333.1       43.1
+    shift  scan_clk_odu  SS        483       2        330.5        344.1       13.6
+    shift  scan_clk_apb  SS         81       0        193.5        196.7        3.2
+    SRAM clock pins at SS:
+      u_buffer.g_payload[2].u_bank.u_macro/clk         clk_pkt     286.6 ps, leads its registers by  -11.8 ps
+      u_buffer.g_payload[0].u_bank.u_macro/clk         clk_pkt     278.6 ps, leads its registers by   -4.5 ps
+    PASS  clock_report: skew within 80.0 ps and insertion delay within 350.0 ps at SS in func and shift mode
+
+Every SRAM clock pin comes 4.5 to 11.8 ps after its registers (the two lines above are the
+extremes of the thirteen). With the hold report of commit e1454cb (next section)::
+
+    mode   corner  worst hold ps   misses  worst endpoint
+    func   SS               32.1        0  u_receiver.input_data[253]$_DFF_P_/D
+    func   TT               15.1        0  u_receiver.input_data[253]$_DFF_P_/D
+    func   FF                8.2        0  u_receiver.input_data[241]$_DFF_P_/D
+    shift  SS               35.2        0  u_egress.u_read.skid_second[26]$_DFFE_PP_/SI
+    shift  TT               20.8        0  u_egress.u_read.out_word[80]$_DFFE_PP_/SI
+    shift  FF               12.6        0  u_buffer.g_payload[3].u_bank.u_macro/wd_in[48]
+    hold-repair cells: 6241, 385.3 um2 of 7315.7 um2 standard cells (5.3%, limit 10%)
+    PASS  hold_report: hold met in func and shift mode at SS, TT and FF, hold-repair cells within the budget
+
+The report before that commit counted 6,235 cells and 385.0 um2. The six more are delay cells
+that the setup repair placed under its own names.
+
+Own checks that passed bad inputs
+---------------------------------
+
+The project's own checks were read for ways to pass a bad input, and the suspect ones were run
+on damaged copies of their inputs in a scratch folder. Six passed where they must fail. Commits
+c8a9b69 (the four-state check) and e1454cb (the others) fix each, and each now fails on the
+copy that passed before:
+
+================== ========================================== ===============================================
+check              damaged input, passed before               now
+================== ========================================== ===============================================
+hold report        the repair's ``hold*`` buffers renamed:    delay cells count whatever their name; the
+                   ``0 cells, 0.0 um2``, PASS                 fault ``hold_chain`` now names its 5,485 delay
+                                                              cells ``delay_chain_*`` and reads 11,726 cells,
+                                                              945.1 um2, ``12.0%``, FAIL
+hand-off check     empty netlist, GDS and SPEF, no SDC, no    every view present and not empty, GDSII, SPEF
+                   pin order: ``check: 0 failures``           and netlist headers, each mode's clocks in its
+                                                              SDC, each of the 557 signal ports listed once:
+                                                              ``check: 9 failures``
+four-state reset   ``odu_flow`` and ``odu_sof_lane`` left out both checked: ``reset xcheck: 10 passed, 2
+                   of the reset in ``egress_read.sv``:        failed``, ``odu_flow is 0000000000xxxxxx at
+                   ``10 passed, 0 failed``                    60.476 ns``
+cell report        final DEF cut at line 110,000: ``PASS      ``declares 148028 components and lists 122053
+                   slvt_share: 271 of 9918 cells``            before its end``, FAIL
+floorplan check    the driver of ``scan_out[0]`` removed:     ``chain 0 does not reach scan_out[0]``, FAIL
+                   ``scan chains: PASS``
+ECO stage          a judge or repair session that ends with   any failing session sets the layout aside as
+                   an error leaves ``5_3_eco.def``, which a   ``5_3_eco.def.failed``, as a shortfall did
+                   rerun of make takes as judged
+================== ========================================== ===============================================
+
+The ECO stage's change was not run on a failing session. Commit 0723f7a makes the
+drop-counter and scheduler tests pass only with all 9 and 4 of their cases passed, and the
+four-state check take its count from its bench, so a run that reports fewer cases fails. The
+placed stage's grid test read ``% 1``, which no position can fail, and now reads the kit's
+manufacturing grid. At 1,000 DEF units per um and a 0.001 um grid the two are the same test
+on this kit.
+
+Two checks had no planted fault. The placed stage's search for constraints that match
+nothing (``make check-stage``, run by CI) now has ``sdc_unmatched``, an input delay on a port
+the block lacks, and fails with ``[WARNING STA-0366] port 'pkt_tuser' not found.``. The
+final stage now stops on routing-rule and antenna violations, and ``route_short`` draws one
+net's M3 wire again in the next net of the ECO stage's DEF, which stops it with ``finish:
+routing rule violations in .../6_final_drc.rpt`` in 9 seconds. The antenna part can't be
+seen to fail, since the kit's technology LEF has no antenna rules. On the release's ECO
+database the final stage with these checks wrote the same ``6_final.def``, byte for byte.
+With both new faults, ``signoff run --only faults`` on commit e1454cb gave ``PASS faults 9 of
+9 items passed, 81 s`` (the three release faults did not run).
+
+The own reports' OpenROAD sessions now end after 30 minutes, so a hang fails the report. One
+hold report during this work lost its functional FF session (``child process exited
+abnormally``) while ``scripts/hold_slack.tcl`` was being edited. The session alone and the
+whole report, run again, passed.
+
+CI (``.ci/run`` in a fresh clone of commit e1454cb, empty ``HOME``) passed in 5 minutes 32
+seconds, beside the release run below, with the placed stage's checks and the floorplan check's
+new chain-end test::
+
+    check: constraints, macros and supplies hold
+    PASS  scan chains: clk_pkt: 14 chains of 595 to 596 flops, clk_odu: 1 chains of 477 to 477 flops, pclk: 1 chains of 77 to 77 flops
+    check_floorplan: all passed
+
+Left as they are: ``scripts/worst_paths`` is a report and prints PASS over violating paths,
+whose slack the sign-off command judges. ``make clock-pin-slew`` compares with no limit, since
+neither SDC limits the clock paths' slew. The routing stage's own antenna and rule checks
+still only report, since the final stage's checks cover the final layout and a change to the
+routing script would rerun its stage.

@@ -52,8 +52,10 @@ open those gates by a case on their other input and time each scan input against
 whose chain it starts. Setup on those paths is false there, since it belongs to shift mode's
 10 ns. A first try without that false path asked for 4 ns of input delay against the packet
 clock and left setup 3.2 ns short, and was stopped at once. In the release layout the worst
-scan input has 13.7 ps of hold at FF in shift mode (run record Worst paths of the release
-layout).
+scan input, ``scan_in[2]``, had 13.7 ps of hold at FF in shift mode in the first worst-path
+report of that layout, made with the shift constraints of release 1.0. The renewed report,
+with those of release 1.1, lists no scan input among its 20 worst shift-mode hold paths (run
+record Worst paths of the release layout).
 
 Output buffers and the timing models
 ------------------------------------

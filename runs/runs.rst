@@ -6,33 +6,36 @@ functional mode unless a column says otherwise; hold is the worst over every mod
 timed. "ideal" marks slack with ideal clocks before the clock tree. Figures from the sign-off
 command are marked (s); the others come from the flow's own stage reports.
 
-=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
-run                 RTL     stage reached  WNS ps   TNS   hold ps     overflow  DRC   cells        record
-=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
-trial 64 flows      125aa70 global route   +17      0     +12         0         --    63,558       Trial sizing
-trial 48 flows      125aa70 global route   +14      0     --          0         --    52,455       Trial sizing
-first full pass     e3e39c7 GDS, sign-off  +57 (s)  0 (s) +4 (s)      0         0 (s) 52,013 (s)   First full pass
-final layout        e3e39c7 GDS, PASS      +34 (s)  0 (s) +1.7 (s)    0         0 (s) 49,570 (s)   Sign-off of the first full pass
-flow_r2             e3e39c7 GDS, timing    +82 (s)  0 (s) -2.3 (s)    0         0     49,797       Closure on the full lock
-flow_r3             e3e39c7 GDS, timing    +43 (s)  0 (s) +2.8 (s)    0         0     49,770       Closure on the full lock
-flow_r5             e3e39c7 GDS, timing    +41 (s)  0 (s) -2.0 (s)    0         0     49,652       Closure on the full lock
-release             e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.0
-release 1.1         e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Release 1.1
-release ed91054     e3e39c7 GDS, FAIL      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
-release 8d29c5f     e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
-release b01f66e     e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
-release 2c855a8     e3e39c7 GDS, PASS      +41 (s)  0 (s) +6.6 (s)    0         0 (s) 50,882 (s)   Own checks after release 1.1
-counter patch       patched synthesis      --       --    --          --        --    39,356 (syn) Drop-counter RTL patch
-=================== ======= ============== ======== ===== =========== ========= ===== ============ ========================
+================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
+run                RTL     stage reached    WNS ps  TNS   hold ps  overflow DRC   cells        area um2     record
+================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
+trial 64 flows     125aa70 global route     +17     0     +12      0        --    63,558       not recorded Trial sizing
+trial 48 flows     125aa70 global route     +14     0     --       0        --    52,455       not recorded Trial sizing
+first full pass    e3e39c7 GDS, sign-off    +57 (s) 0 (s) +4 (s)   0        0 (s) 52,013 (s)   7,349 (s)    First full pass
+final layout       e3e39c7 GDS, PASS        +34 (s) 0 (s) +1.7 (s) 0        0 (s) 49,570 (s)   7,215 (s)    Sign-off of the first full pass
+flow_r2            e3e39c7 GDS, timing      +82 (s) 0 (s) -2.3 (s) 0        0     49,797       not recorded Closure on the full lock
+flow_r3            e3e39c7 GDS, timing      +43 (s) 0 (s) +2.8 (s) 0        0     49,770       not recorded Closure on the full lock
+flow_r5            e3e39c7 GDS, timing      +41 (s) 0 (s) -2.0 (s) 0        0     49,652       not recorded Closure on the full lock
+release            e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Release 1.0
+release 1.1        e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Release 1.1
+release ed91054    e3e39c7 GDS, FAIL        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release 8d29c5f    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release b01f66e    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release 2c855a8    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+counter patch      patched synthesis        --      --    --       --       --    39,356 (syn) not recorded Drop-counter RTL patch
+patched RTL checks patched RTL checks, PASS --      --    --       --       --    --           --           Drop-counter RTL patch
+================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e and 2c855a8 rebuilt the layout of
 release 1.1 in fresh clones. The first failed only on a planted fault's command.
 
 Cell counts are placed standard cells, but for the counter patch's row, which gives the
-synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. The
-first full pass has a standard-cell area of 7,349 um2 and a core utilization of 56.6% (s); the
-final layout 7,215 um2 and 56.3% (s). The final layout's row comes from the sign-off run of
-commit 6617b60.
+synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. Area
+is the standard-cell area, and "not recorded" marks a run whose record does not give it. The
+core utilization was 56.6% on the first full pass and 56.3% on the final layout (s). The final
+layout's row comes from the sign-off run of commit 6617b60. The last row is ``signoff run
+--only lock,design,bench,coverage,mutants`` on a scratch clone of commit 62bc2ce with the RTL
+and bench patches applied, which passed all five checks with no netlist or layout.
 
 The rows from ``flow_r2`` on are layouts of the flow changes recorded in Closure on the full
 lock, all from the frozen RTL. Their slack and hold come from ``signoff run --only

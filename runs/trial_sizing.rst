@@ -19,7 +19,7 @@ the sequence unit (about 86 flops a flow) and its write-back logic. The clock tr
 timing and hold repair after placement add about 12% on top. The plan estimated 36,000
 synthesized cells at 64 flows, so the per-flow state is about twice its estimate.
 
-At 44 flows the count after global route comes to about 49,900 cells, the nearest to the
+At 44 flows the count after global route comes to about 49,700 cells, the nearest to the
 planned 50,000, so ``FLOWS`` is set to 44. The throughput does not depend on it. The sign-off
 ceiling of 100,000 cells leaves room either way.
 
