@@ -186,6 +186,20 @@ command = "dir=build/faults/route_short; test -f $dir/5_3_eco.def || { dir=build
 says = "finish: routing rule violations"
 needs = ["build/flow/5_3_eco.def"]
 
+[[fault]]
+name = "clock_pin_cut"
+build = "python3 tests/cases/clock_pin_cut.py"
+command = "dir=build/faults/clock_pin_cut; test -f $dir/3_2_global_place.def || dir=build/flow; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/clock_pin_cut.log"
+says = "unconstrained endpoints"
+needs = ["build/flow/3_2_global_place.def"]
+
+[[fault]]
+name = "supply_cut"
+build = "python3 tests/cases/supply_cut.py"
+command = "dir=build/faults/supply_cut; test -f $dir/3_2_global_place.def || dir=build/flow; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/supply_cut.log"
+says = "supply pins unconnected"
+needs = ["build/flow/3_2_global_place.def"]
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
