@@ -310,3 +310,27 @@ whose slack the sign-off command judges. ``make clock-pin-slew`` compares with n
 neither SDC limits the clock paths' slew. The routing stage's own antenna and rule checks
 still only report, since the final stage's checks cover the final layout and a change to the
 routing script would rerun its stage.
+
+Release run of commit e1454cb
+-----------------------------
+
+A fresh clone of commit e1454cb, with the hardened own checks, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 55 minutes with an empty ``HOME``. Every stage ran anew, and
+``5_3_eco.def`` and ``6_final.def`` came out equal to release 1.1's (sha256 ``bbed8baa...`` and
+``0c5d55cc...``). The ECO stage met every target in its first round, with the judges' figures
+of the shift-mode section above. The sign-off command caught the twelve planted faults of that
+commit, the three release faults among them::
+
+    PASS  faults       12 of 12 items passed, 450 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The hand-off check read every view and the pin order (``check: pin order 557 ports of 557
+signal ports``, ``check: 0 failures``). Scan shift (16 of 16), the four-state reset check (12 of
+12 for each of 8 seeds), the scheduler test (4 of 4), the bench with assertions (12 of 12) and
+the cell, clock and hold reports passed, the last with ``hold-repair cells: 6241, 385.3 um2 of
+7315.7 um2 standard cells (5.3%, limit 10%)``. The drop-counter test failed as before
+(``counter race: 4 passed, 5 failed``), so ``make signoff`` ended with an error. The two
+faults of commit aa96ce0 (``clock_pin_cut`` and ``supply_cut``) came after this run and were
+caught in the faults check above.
+
