@@ -263,7 +263,12 @@ ECO stage          a judge or repair session that ends with   any failing sessio
                    rerun of make takes as judged
 ================== ========================================== ===============================================
 
-The ECO stage's change was not run on a failing session. Commit 0723f7a makes the
+The ECO stage's recipe was tried in two scratch clones with stub scripts: the repair copies the
+routed DEF, and every judge after the repair fails. With the recipe of commit 6b129f4 the run
+ended with an error and left ``5_3_eco.def`` in place, and a later make found ``No need to
+remake target 'build/flow/5_3_eco.def'``. With the recipe of commit 79290c9 the run set the
+layout aside as ``5_3_eco.def.failed``, and a later make found ``Must remake target
+'build/flow/5_3_eco.def'``. Commit 0723f7a makes the
 drop-counter and scheduler tests pass only with all 9 and 4 of their cases passed, and the
 four-state check take its count from its bench, so a run that reports fewer cases fails. The
 placed stage's grid test read ``% 1``, which no position can fail, and now reads the kit's
