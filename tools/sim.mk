@@ -46,6 +46,10 @@ scan-shift:
 	  > $(SCAN_DIR)/chain_lengths.txt
 	@test $$(wc -l < $(SCAN_DIR)/chain_lengths.txt) -eq 16 || \
 	  { echo "scan-shift: $(SCAN_RECORD) records $$(wc -l < $(SCAN_DIR)/chain_lengths.txt) chains, not 16"; exit 1; }
+	@flops=$$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(SCAN_DIR)/netlist.v); \
+	  recorded=$$(awk -F= '{ sum += $$2 } END { print sum + 0 }' $(SCAN_DIR)/chain_lengths.txt); \
+	  test "$$flops" -eq "$$recorded" || \
+	  { echo "scan-shift: the netlist has $$flops scan flops and the recorded chains $$recorded"; exit 1; }
 	$(SIM_RUN) -f tests/scan_shift.f $(SCAN_DIR)/netlist.v --top scan_shift_tb -nospecify --seed $(SIM_SEED) \
 	  $$(cat $(SCAN_DIR)/chain_lengths.txt) > $(SCAN_DIR)/scan_shift.log 2>&1 || \
 	  { status=$$?; grep -v '^warning: ce_in' $(SCAN_DIR)/scan_shift.log | tail -n 40; \
@@ -149,19 +153,23 @@ BENCH_MODELS = -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(BENCH_DIR)/cell_names.v
 
 # Every run of design.json's bench with its own plusarg and the sign-off clock period last. A run passes
-# only if the simulator ends with 0, no assertion failed and the bench printed its pass line.
+# only if the simulator ends with 0, no assertion failed and the bench printed the run's end and its pass
+# line. The bench runs a plusarg it can't read as its default run, so each must name its run.
+BENCH_RUN_COUNT := 12
 bench-assert:
 	$(call kit_copies,$(BENCH_DIR))
-	@test -n "$(BENCH_RUNS)" || { echo "bench-assert: design.json lists no bench runs"; exit 1; }
+	@test $(words $(BENCH_RUNS)) -eq $(BENCH_RUN_COUNT) || \
+	  { echo "bench-assert: $(words $(BENCH_RUNS)) bench runs listed, not $(BENCH_RUN_COUNT)"; exit 1; }
 	@status=0; \
 	for plusarg in $(BENCH_RUNS); do \
+	  case $$plusarg in +test=?*) ;; *) echo "bench-assert: $$plusarg names no run"; status=1; continue;; esac; \
 	  name=$${plusarg#+test=}; log=$(BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	    --timescale 1ns/1ps --cache $(BENCH_DIR)/cache $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
 	    --top $(BENCH_TOP) --seed $(SIM_SEED) $$plusarg +period_ns=0.941 > $$log 2>&1; \
 	  code=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  failed=$$(grep -c 'ProcAssertFail\|assertion failed' $$log); \
-	  if [ $$code -eq 0 ] && [ $$failed -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	  if [ $$code -eq 0 ] && [ $$failed -eq 0 ] && grep -q "^run $$name ended" $$log && grep -q '^BENCH PASS' $$log; then \
 	    printf '%-13s pass %6.1f s\n' $$name $$seconds; \
 	  else \
 	    printf '%-13s FAIL %6.1f s (exit %s, %s assertion failures)\n' $$name $$seconds $$code $$failed; \
