@@ -310,6 +310,29 @@ new chain-end test::
     PASS  scan chains: clk_pkt: 14 chains of 595 to 596 flops, clk_odu: 1 chains of 477 to 477 flops, pclk: 1 chains of 77 to 77 flops
     check_floorplan: all passed
 
+A second read covered the testbench, the scan shift simulation, the directed tests and the
+checks inside the flow scripts. Two more checks passed bad inputs, and commit 9854295 fixes
+both. ``make bench-assert`` with ``BENCH_RUNS="+tests=latency +test=Latency"`` passed its first
+entry, which the bench had run as its default ``workload``, and with one run listed it passed
+too. It now wants all 12 runs, each plusarg naming its run and each log showing ``run NAME
+ended``, and fails with ``bench-assert: 2 bench runs listed, not 12`` and ``bench-assert:
++tests=latency names no run``. ``make scan-shift`` took each chain's length from the scan
+stitch record, so a netlist with one flop bypassed in chain 15 and a record edited to match
+gave ``scan shift: 16 passed, 0 failed``. It now wants the recorded lengths to add up to the
+scan flops of the netlist under test and fails with ``scan-shift: the netlist has 8897 scan
+flops and the recorded chains 8896``. On the release layout both pass (12 of 12 runs, ``scan
+shift: 16 passed, 0 failed``). Two chains swapped at ``scan_out`` already failed (691 of 1,452
+bits wrong on each), and the order of flops within a chain can't be seen by shifting, which no
+hand-off view depends on.
+
+Found and left: the bench's ``wait_drained`` ends at its time-out with an error only for
+segments still expected on exact flows and packet beats never taken. A partial segment that
+never completes, an egress that never goes quiet, or AIS segments held for a resolving flow
+that no real segment follows would end the run without an error, and the run's end checks
+neither. This was found by reading the bench and was not shown with a faulty design. The power
+grid script's report of via stacks it could not place (527 from M2 to M9, at the macros'
+edges) is read by nothing, while the grid and IR checks of the sign-off command pass.
+
 Left as they are: ``scripts/worst_paths`` is a report and prints PASS over violating paths,
 whose slack the sign-off command judges. ``make clock-pin-slew`` compares with no limit, since
 neither SDC limits the clock paths' slew. The routing stage's own antenna and rule checks
