@@ -362,3 +362,21 @@ the cell, clock and hold reports passed, the last with ``hold-repair cells: 6241
 faults of commit aa96ce0 (``clock_pin_cut`` and ``supply_cut``) came after this run and were
 caught in the faults check above.
 
+Release run of commit 79290c9
+-----------------------------
+
+A fresh clone of commit 79290c9, with the placed stage's two planted faults, ran ``make signoff
+SIGNOFF_ARGS=--release`` in 53 minutes with an empty ``HOME``. ``5_3_eco.def`` and
+``6_final.def`` came out equal to release 1.1's again (sha256 ``bbed8baa...`` and
+``0c5d55cc...``), and the sign-off command caught all fourteen planted faults::
+
+    PASS  faults       14 of 14 items passed, 448 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks gave the figures of the run of commit e1454cb, and the drop-counter test failed
+as before, so ``make signoff`` ended with an error. CI passed on the same commit in 4 minutes 53
+seconds in a fresh clone. The bench-assertion and scan shift targets of commit 9854295 came
+after this run, and passed on the release layout in the working checkout (section Own checks
+that passed bad inputs).
+

@@ -23,12 +23,13 @@ release 8d29c5f    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 release b01f66e    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release 2c855a8    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release e1454cb    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release 79290c9    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 counter patch      patched synthesis        --      --    --       --       --    39,356 (syn) not recorded Drop-counter RTL patch
 patched RTL checks patched RTL checks, PASS --      --    --       --       --    --           --           Drop-counter RTL patch
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
-The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8 and e1454cb rebuilt the
-layout of release 1.1 in fresh clones. The first failed only on a planted fault's command.
+The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
+the layout of release 1.1 in fresh clones. The first failed only on a planted fault's command.
 
 Cell counts are placed standard cells, but for the counter patch's row, which gives the
 synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. Area
