@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race scheduler-class bench-assert
+.PHONY: scan-shift xcheck counter-race scheduler-class bench-assert bench-faults
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -177,4 +177,63 @@ bench-assert:
 	    status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# Planted egress faults against the bench: each of the 12 runs once on a copy of the RTL whose egress can
+# be broken by plusarg (tests/cases/egress_faults.py), to count the words it plays, then once for each
+# fault, counted back from that run's last word: the last segment stops after 4 of its 8 words, the last
+# segment never leaves, the last ten never leave, or AIS segments follow the last word for good. The
+# clean run must pass and print its word count; each fault run must end, by itself or by the bench's
+# watchdog, with the fault in effect and BENCH FAIL. A fault the bench passes, one that never took effect, a crash or a time-out fails the target.
+BENCH_FAULT_DIR ?= build/bench_faults
+BENCH_FAULT_SOURCE ?= rtl
+BENCH_FAULT_TB_DIR ?= tb
+BENCH_FAULT_RTL = $(patsubst rtl/%,$(BENCH_FAULT_DIR)/rtl/%,$(RTL_FILES))
+BENCH_FAULT_TB = $(patsubst tb/%,$(BENCH_FAULT_TB_DIR)/%,$(BENCH_FILES))
+BENCH_FAULTS := stall:4 stall:8 stall:80 babble:0
+
+bench-faults: BENCH_DIR = $(BENCH_FAULT_DIR)
+bench-faults:
+	rm -rf $(BENCH_FAULT_DIR)/rtl
+	python3 tests/cases/egress_faults.py $(BENCH_FAULT_SOURCE) $(BENCH_FAULT_DIR)/rtl
+	$(call kit_copies,$(BENCH_FAULT_DIR))
+	@test $(words $(BENCH_RUNS)) -eq $(BENCH_RUN_COUNT) || \
+	  { echo "bench-faults: $(words $(BENCH_RUNS)) bench runs listed, not $(BENCH_RUN_COUNT)"; exit 1; }
+	@status=0; planted=0; caught=0; \
+	for plusarg in $(BENCH_RUNS); do \
+	  case $$plusarg in +test=?*) ;; *) echo "bench-faults: $$plusarg names no run"; status=1; continue;; esac; \
+	  name=$${plusarg#+test=}; log=$(BENCH_FAULT_DIR)/$$name.clean.log; \
+	  timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    --timescale 1ns/1ps --cache $(BENCH_FAULT_DIR)/cache $(BENCH_MODELS) $(BENCH_FAULT_RTL) $(BENCH_FAULT_TB) \
+	    --top $(BENCH_TOP) --seed $(SIM_SEED) $$plusarg +period_ns=0.941 > $$log 2>&1; \
+	  code=$$?; \
+	  words=$$(sed -n 's/^egress faults: \([0-9][0-9]*\) words taken, stall 0, babble 0$$/\1/p' $$log); \
+	  if [ $$code -ne 0 ] || ! grep -q "^run $$name ended" $$log || ! grep -q '^BENCH PASS' $$log || \
+	     [ $$(echo "$$words" | grep -c .) -ne 1 ]; then \
+	    echo "bench-faults: $$name without a fault did not pass with one word count (exit $$code, see $$log)"; \
+	    status=1; continue; \
+	  fi; \
+	  for fault in $(BENCH_FAULTS); do \
+	    kind=$${fault%%:*}; back=$${fault##*:}; at=$$((words - back)); planted=$$((planted + 1)); \
+	    log=$(BENCH_FAULT_DIR)/$$name.$$kind$$back.log; \
+	    timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	      --timescale 1ns/1ps --cache $(BENCH_FAULT_DIR)/cache $(BENCH_MODELS) $(BENCH_FAULT_RTL) $(BENCH_FAULT_TB) \
+	      --top $(BENCH_TOP) --seed $(SIM_SEED) $$plusarg +period_ns=0.941 +$${kind}_at=$$at > $$log 2>&1; \
+	    code=$$?; \
+	    if [ $$code -ne 0 ] || ! grep -qE "^(run $$name ended|ERROR watchdog: run $$name still going)" $$log; then \
+	      echo "bench-faults: $$name with $$kind at word $$at ended neither by itself nor by the bench's watchdog (exit $$code, see $$log)"; status=1; \
+	    elif ! grep -q "^egress faults: .* $$kind 1" $$log; then \
+	      echo "bench-faults: $$name with $$kind at word $$at: the fault never took effect"; status=1; \
+	    elif grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	      echo "bench-faults: $$name with $$kind at word $$at of $$words passed the bench"; status=1; \
+	    else \
+	      caught=$$((caught + 1)); \
+	      printf '%-13s %-6s at word %6d of %6d caught: %s\n' $$name $$kind $$at $$words \
+	        "$$(grep -m1 '^ERROR' $$log | cut -c1-110)"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench faults: $$caught of $$planted caught"; \
+	[ $$planted -eq $$(( $(BENCH_RUN_COUNT) * $(words $(BENCH_FAULTS)) )) ] || \
+	  { echo "bench-faults: $$planted faults planted, not $$(( $(BENCH_RUN_COUNT) * $(words $(BENCH_FAULTS)) ))"; status=1; }; \
 	exit $$status
