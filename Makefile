@@ -230,6 +230,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) counter-race || status=1; \
 	$(MAKE) scheduler-class || status=1; \
 	$(MAKE) bench-assert || status=1; \
+	$(MAKE) bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \

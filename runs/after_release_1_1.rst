@@ -380,3 +380,45 @@ seconds in a fresh clone. The bench-assertion and scan shift targets of commit 9
 after this run, and passed on the release layout in the working checkout (section Own checks
 that passed bad inputs).
 
+
+Bench against planted egress faults
+-----------------------------------
+
+The bench's drain wait was read as weak (section Own checks that passed bad inputs), so ``make
+bench-faults`` runs the bench against egress faults planted at a run's end. It builds a copy of
+the RTL with ``tests/cases/egress_faults.py``, whose egress output can be stopped for good or
+made to play AIS segments of the last word's flow for good after a given word. Each of the
+twelve runs goes once without a fault, which must pass and gives the words it played, and once
+for each of four faults counted back from its last word: the last segment cut after 4 of its 8
+words, the last segment never played, the last ten never played, and AIS for good after the last
+word. On commit ab32f48 in the working checkout, in 2 minutes 35 seconds::
+
+    reorder       stall  at word   6932 of   6936 caught: ERROR at 197327.300 ns: counter 12 (segments played) is 867, 866 were seen at the egress
+    catchup       stall  at word  16580 of  16584 caught: ERROR at 76767.721 ns: flow 43: 1 expected segments never played, the first is number 14837 (AIS)
+    apb           babble at word    496 of    496 caught: ERROR at 47003.447 ns: flow 5 number 160: AIS content differs (got af334e16...
+    bench faults: 48 of 48 caught
+
+The first error of a stall is a segment still expected on an exact flow in nine runs, the
+latency run's wait for its next segment, the played counter in the reordering run, whose flows
+are not exact, and the relabelled flow's span in the APB run. Endless AIS fails as a segment
+where none is due in ten runs, and as AIS content that differs in the reordering and APB runs. The catch-up run's stalls end by the bench's watchdog at 400 us, after
+repeated drain time-outs, with ``BENCH FAIL``.
+
+The target was seen to fail on two weakened copies of the bench in a scratch folder: with the
+played counter's check taken out, the reordering run's three stalls passed (``bench faults: 45 of
+48 caught``, exit 2), and with an error count that never rises, only the catch-up run's four
+faults failed, through the watchdog (``4 of 48``).
+
+So the drain wait's weakness does not let these faults through. One case was not reached: after
+an egress reset the bench's model keeps the AIS segments of a flow finding its place until a real
+segment places them, and the run's end does not check that none is left. A trial with a copy of
+the bench that printed them at the end of each run's final checks found none left in the two
+reset runs, the catch-up run and the reordering run; no planted fault was made to leave some.
+
+The power grid script's report of via stacks it could not place was read once: all 527 are M2
+to M9 stacks under the four M9 straps that pass 1.21 to 1.44 um from a macro's edge (x = 28.96,
+75.90, 112.02 and 126.64 um), at the rails of the rows along those macros' sides. Those rails
+reach M9 through the stacks under the neighbouring straps, 7.2 um away: a session in a scratch
+folder with ``check_power_grid`` on ``6_final.def`` found every shape of VDD and VSS connected,
+which the sign-off command's grid check also requires, and the IR figure (2.66%) comes from this
+grid.
