@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race scheduler-class bench-assert bench-faults
+.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut bench-assert bench-faults
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -134,6 +134,34 @@ scheduler-class:
 	  grep '^scheduler class:' $$log; \
 	  [ $$code -ne 124 ] || echo "scheduler-class: time-out after $(SCHEDULER_TIMEOUT) s"; \
 	  echo "scheduler-class: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Egress FIFO reset against a segment being written, with rst_odu_n pulses shorter than its minimum
+FIFO_CUT_DIR ?= build/fifo_cut
+FIFO_CUT_RTL_DIR ?= rtl
+FIFO_CUT_TIMEOUT ?= 60
+FIFO_CUT_CASES := 23
+FIFO_CUT_RTL = $(patsubst rtl/%,$(FIFO_CUT_RTL_DIR)/%,$(RTL_FILES))
+
+# The run passes only if the simulator ends with 0 and the one result line counts every case passed
+fifo-cut:
+	$(call kit_copies,$(FIFO_CUT_DIR))
+	@log=$(FIFO_CUT_DIR)/fifo_cut.log; \
+	timeout $(FIFO_CUT_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(FIFO_CUT_DIR)/cache -f tests/fifo_cut.f \
+	  -v $(FIFO_CUT_DIR)/fakeram7_256x256.v -v $(FIFO_CUT_DIR)/fakeram7_256x32.v $(FIFO_CUT_DIR)/cell_names.v \
+	  $(FIFO_CUT_RTL) --top fifo_cut_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	code=$$?; \
+	results=$$(grep -c '^fifo cut: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^fifo cut: $(FIFO_CUT_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^PASS reach\|^PASS pool\|^fifo cut:' $$log; \
+	else \
+	  grep '^PASS \|^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^fifo cut:' $$log; \
+	  [ $$code -ne 124 ] || echo "fifo-cut: time-out after $(FIFO_CUT_TIMEOUT) s"; \
+	  echo "fifo-cut: the simulator ended with $$code, $$results result lines in $$log"; \
 	  exit 1; \
 	fi
 
