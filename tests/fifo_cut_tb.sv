@@ -12,6 +12,11 @@
 // to 2 clk_odu edges after the pin rises, so the pulse must be about 4 ns or longer. The cases take 3 to
 // 5 clk_pkt cycles (2.8 to 4.7 ns); at these clock phases all three lengths reset both sides together,
 // and a pulse of 2 cycles (1.9 ns) does not.
+//
+// The first 21 cases feed the flow slower than the egress plays, so segments come apart. The 9 burst
+// cases feed it faster, empty the FIFO with a first pulse and place the second in the back-to-back
+// segments that follow, so that a segment's first word also comes inside a reset right after a cut
+// segment, where it must be counted as a cut of its own.
 
 module fifo_cut_tb;
 
@@ -234,22 +239,23 @@ module fifo_cut_tb;
   // segment's only if every word before it was written: once one is dropped, none after it may be.
   int segment_words = 0;        // words of the open segment seen so far, 0 when none is open
   int segment_written = 0;      // of those, words written to the macros
-  bit segment_split = 0;
   int cut_segments = 0;         // segments with fewer than 8 words written
   int words_after_reset = 0;    // words of a cut segment that arrived after the reset had ended
   bit reset_seen = 0;           // the FIFO reset was high while the open segment was arriving
   bit reset_over = 0;           // and has ended since
   int first_word_cycle = -1;
+  bit last_cut = 0;             // the last segment closed was cut
+  int first_in_reset_after_cut = 0;  // first words that came in a reset right after a cut segment
 
   function automatic void close_segment();
     if (segment_words != 0) begin
+      last_cut = (segment_written < 8);
       if (segment_written < 8) begin
         cut_segments++;
       end
     end
     segment_words = 0;
     segment_written = 0;
-    segment_split = 0;
     reset_seen = 0;
     reset_over = 0;
   endfunction
@@ -269,6 +275,9 @@ module fifo_cut_tb;
           close_segment();
           first_word_cycle = cycle;
           reset_seen = (dut.u_egress.u_write.fifo_reset === 1'b1);
+          if (reset_seen && last_cut) begin
+            first_in_reset_after_cut++;
+          end
         end
         if (dut.u_egress.u_write.write_first === 1'b1 || segment_words != 0) begin
           if (reset_over && segment_written < 8) begin
@@ -349,7 +358,7 @@ module fifo_cut_tb;
   int failed = 0;
   int reached_after_reset = 0;
 
-  task automatic run_case(input int word, input int length);
+  task automatic run_case(input int word, input int length, input bit burst = 0);
     string name;
     string problem;
     int errors_before;
@@ -361,10 +370,21 @@ module fifo_cut_tb;
     logic [31:0] count_after;
     int expected_cuts;
     int after_reset;
-    name = $sformatf("word_%0d_length_%0d", word, length);
+    int back_before;
+    name = $sformatf("%sword_%0d_length_%0d", burst ? "burst_" : "", word, length);
     problem = "";
     register_read(ADDRESS_COUNTER + 12'(4 * FIFO_DROP), count_before);
     errors_before = errors;
+    cut_before = cut_segments;
+    back_before = first_in_reset_after_cut;
+
+    // In a burst case a first reset empties the FIFO, so that the segments after it come back to back
+    if (burst) begin
+      @(negedge clk_pkt);
+      rst_odu_n = 1'b0;
+      repeat (5) @(negedge clk_pkt);
+      rst_odu_n = 1'b1;
+    end
 
     // A segment whose first word comes in a cycle of its own, with the rest of the segment to follow
     @(negedge clk_pkt);
@@ -373,7 +393,6 @@ module fifo_cut_tb;
       @(negedge clk_pkt);
     end
     start_cycle = cycle;
-    cut_before = cut_segments;
     after_before = words_after_reset;
     segments_before = segments_out;
     while (cycle < start_cycle + word - 2) begin
@@ -400,8 +419,9 @@ module fifo_cut_tb;
     end
     if (problem == "") begin
       passed++;
-      $display("PASS %s: %0d cut, %0d of its words after the reset, %0d segments played after it", name,
-               expected_cuts, after_reset, segments_out - segments_before);
+      $display("PASS %s: %0d cut, %0d of their words after the reset, %0d first words in the reset after a cut, %0d segments played after it",
+               name, expected_cuts, after_reset, first_in_reset_after_cut - back_before,
+               segments_out - segments_before);
     end
     else begin
       failed++;
@@ -431,6 +451,16 @@ module fifo_cut_tb;
       end
     end
 
+    // Packets faster than the egress plays, so that a backlog builds and segments follow back to back
+    // after a reset has emptied the FIFO
+    packet_gap = 0;
+    repeat (3000) @(posedge clk_pkt);
+    for (int length = 3; length <= 5; length++) begin
+      for (int word = 6; word <= 8; word++) begin
+        run_case(word, length, 1'b1);
+      end
+    end
+
     // The drop after the reset must have been reached, or the cases prove nothing about it
     if (reached_after_reset == 0) begin
       failed++;
@@ -439,6 +469,15 @@ module fifo_cut_tb;
     else begin
       passed++;
       $display("PASS reach: %0d words of cut segments arrived after their resets", reached_after_reset);
+    end
+    if (first_in_reset_after_cut == 0) begin
+      failed++;
+      $display("FAIL reach_back_to_back: no segment's first word came in a reset right after a cut segment");
+    end
+    else begin
+      passed++;
+      $display("PASS reach_back_to_back: %0d first words came in a reset right after a cut segment",
+               first_in_reset_after_cut);
     end
 
     // Every segment back in the pool once the flow is quiet and disabled
