@@ -229,6 +229,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) counter-race || status=1; \
 	$(MAKE) scheduler-class || status=1; \
+	$(MAKE) fifo-cut || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -253,6 +254,7 @@ eco-rtl:
 	status=0; \
 	$(MAKE) counter-race COUNTER_RTL_DIR=$(ECO_RTL_DIR)/rtl COUNTER_DIR=$(ECO_RTL_DIR)/counter_race || status=1; \
 	$(MAKE) scheduler-class SCHEDULER_RTL_DIR=$(ECO_RTL_DIR)/rtl SCHEDULER_DIR=$(ECO_RTL_DIR)/scheduler_class || status=1; \
+	$(MAKE) fifo-cut FIFO_CUT_RTL_DIR=$(ECO_RTL_DIR)/rtl FIFO_CUT_DIR=$(ECO_RTL_DIR)/fifo_cut || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \

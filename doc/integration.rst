@@ -411,6 +411,14 @@ the minehead-iwf specification, section Resets.
 The reset pins have no hold check. Each pin is bounded by one ``clk_pkt`` period (941 ps)
 from the pin to its first synchronizer flops, counted without clock latency.
 
+The minimum lengths hold for glitches too. A ``rst_odu_n`` pulse must reset both sides of the
+egress FIFO together: the read side has to stay in reset until the write pointer's return to 0
+has crossed to ``clk_odu``, which needs a pulse of about 4 ns. In the directed FIFO cut test
+(``make fifo-cut``) pulses of 2.8 to 4.7 ns did so at the test's clock phases. In a trial with
+pulses of 1.9 ns the two sides did not reset together in two of seven cases, and the egress
+played words of earlier segments inside later ones (run record Own checks after release 1.1,
+section Egress FIFO cut test).
+
 
 Port budgets
 ------------
@@ -701,7 +709,8 @@ been asked for since the release, so there is no ECO yet.
 The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``,
 with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
 copies of the RTL and the bench and runs the drop-counter, scheduler, reset and bench checks
-there, and all of them pass (run record Drop-counter RTL patch). A synthesis
+there, and all of them pass (run record Drop-counter RTL patch), as does the FIFO cut test added
+since (run record Own checks after release 1.1, section Egress FIFO cut test). A synthesis
 of the patched copy changes the input cones of three registers of the sequence unit, about 21
 cells, so the ECO would be small. The released views still count as the frozen RTL does.
 

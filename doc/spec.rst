@@ -466,6 +466,8 @@ Complete segments already in the FIFO are lost without a count. Note that at the
 length of ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset.
 The path that drops words after the reset up to the next first word is reached only by a
 shorter pulse, so the testbench does not reach it (design review, section Layout changes after the freeze).
+The directed test ``tests/fifo_cut_tb.sv`` reaches it with ``rst_odu_n`` pulses of 3 to 5
+``clk_pkt`` cycles placed at each word of a segment, long enough to reset both FIFO sides together.
 
 The FIFO depth covers the pointer round trip. From the read that frees a word to the next
 word written, the read pointer crosses to ``clk_pkt`` (about 3 cycles), the room flag and

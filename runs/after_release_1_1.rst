@@ -422,3 +422,55 @@ reach M9 through the stacks under the neighbouring straps, 7.2 um away: a sessio
 folder with ``check_power_grid`` on ``6_final.def`` found every shape of VDD and VSS connected,
 which the sign-off command's grid check also requires, and the IR figure (2.66%) comes from this
 grid.
+
+Egress FIFO cut test
+--------------------
+
+The design review's fix R6 drops the rest of a segment cut by an egress FIFO reset up to the
+next segment's first word, counts the cut once (counter 14) and restarts the output on a
+segment's first word. At the minimum length of ``rst_odu_n`` the rest of a cut segment always
+falls inside the reset, so the bench never reached the drop after the reset. The directed test
+``tests/fifo_cut_tb.sv`` (``make fifo-cut``) gives ``rst_odu_n`` pulses of 3, 4 and 5
+``clk_pkt`` cycles, timed to reach the write side at word 2 to 8 of a segment. Its own count of
+each segment's words on the write side checks that no word of a segment is written after one
+of it was dropped and gives the cuts that counter 14 must match. The east pins must show whole
+segments of one packet each, words in order, packets in order, and the pool must be whole at the
+end. Nine burst cases feed the flow faster than the egress plays, empty the FIFO with a first
+pulse and cut the back-to-back segments that follow. On commit f824862 in the working
+checkout::
+
+    PASS word_2_length_3: 1 cut, 3 of their words after the reset, 0 first words in the reset after a cut, 20 segments played after it
+    PASS burst_word_7_length_3: 4 cut, 6 of their words after the reset, 2 first words in the reset after a cut, 26 segments played after it
+    PASS reach: 57 words of cut segments arrived after their resets
+    PASS reach_back_to_back: 10 first words came in a reset right after a cut segment
+    PASS pool: 256 free segments, 1272 segments played, 624 of them AIS
+    fifo cut: 33 passed, 0 failed
+
+``make eco-rtl`` runs it on the copy with the drop-counter patches too, where it also passes 33
+of 33.
+
+Four one-line faults of ``rtl/egress_write.sv`` in scratch copies failed it:
+
+===================================================================  ==========================
+fault                                                                result
+===================================================================  ==========================
+``word_keep`` without ``~segment_cut``: the rest of a cut segment    14 passed, 19 failed
+written after the reset (the R6 fault)                               (``word 5 of a segment
+                                                                     written after an earlier
+                                                                     word of it was dropped``)
+``segment_dropped <= 1'b0``: no cut counted                          6 passed, 27 failed
+``cut_now`` without ``~segment_cut``: a cut counted in every cycle   9 passed, 24 failed
+of the reset
+``segment_dropped <= cut_now & ~segment_cut``: a segment whose       25 passed, 8 failed
+first word comes in the reset right after a cut one is not counted
+===================================================================  ==========================
+
+The last fault passed the test's first version, which had only the 21 cases with the segments
+apart; the burst cases were added for it and fail it with ``counter 14 moved 2 for 3 cut
+segments``. The test's first version also ran pulses of 2 cycles (1.9 ns, the length loop
+starting at 2). Two of those seven cases failed, with words of earlier packets inside later
+segments (``word 4 of the segment of packet 195 is word 4 of packet 187``): at that length the
+FIFO's two sides did not reset together, so the read side ran against a write pointer that had
+not yet come back to 0. A pulse that short is outside the interface specification's minimum
+of 20 ns, and the integration notes, section Resets, say that glitches must keep to it. The
+sign-off command's coverage figures come from the bench and do not count this test.
