@@ -474,3 +474,25 @@ FIFO's two sides did not reset together, so the read side ran against a write po
 not yet come back to 0. A pulse that short is outside the interface specification's minimum
 of 20 ns, and the integration notes, section Resets, say that glitches must keep to it. The
 sign-off command's coverage figures come from the bench and do not count this test.
+
+Release runs of commits a561374 and 3de8489
+-------------------------------------------
+
+Fresh clones of commit a561374 (the last commit of the section Release run of commit 79290c9)
+and of commit 3de8489 (with ``make bench-faults`` and ``make fifo-cut`` in ``make signoff``)
+ran ``make signoff SIGNOFF_ARGS=--release`` with an empty ``HOME``, in 57 and 60 minutes.
+Both rebuilt ``5_3_eco.def`` and ``6_final.def`` equal to release 1.1's (sha256
+``bbed8baa...`` and ``0c5d55cc...``), and both gave::
+
+    PASS  faults       14 of 14 items passed, 451 s     (a561374; 475 s on 3de8489)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+On commit 3de8489 the two new targets passed in the fresh clone (``fifo cut: 33 passed, 0
+failed``, ``bench faults: 48 of 48 caught``), with the hand-off check (``check: 0
+failures``), scan shift (16 of 16), the four-state reset check (12 of 12 for each of 8 seeds),
+the scheduler test (4 of 4), the bench with assertions (12 of 12) and the cell, clock and hold
+reports (``hold-repair cells: 6241, 385.3 um2 of 7315.7 um2 standard cells (5.3%, limit
+10%)``). The drop-counter test failed as before (``counter race: 4 passed, 5 failed``), so
+``make signoff`` ended with an error on both. CI passed on commit a561374 in 5 minutes 7 seconds
+and on commit 3de8489 in 5 minutes 7 seconds, each in a fresh clone beside the release run.
