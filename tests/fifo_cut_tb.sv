@@ -1,22 +1,32 @@
 // Egress FIFO reset against a segment being written: rst_odu_n pulses shorter than its 20 ns minimum,
 // placed at each word of a segment, so that words of the cut segment also arrive after the reset.
-// The minehead-iwf specification, section Egress FIFO, wants the rest of a cut segment dropped up to the
+// The minehead-iwf specification, section Egress, wants the rest of a cut segment dropped up to the
 // next segment's first word, each cut segment counted once in counter 14, and output that starts again
-// with a segment's first word and whole segments after it. A pulse this short is outside the interface
-// specification's reset rules; it is the only way to reach the drop after the reset (at the minimum
-// length the rest of the segment falls inside the reset).
+// with a segment's first word, with the markers of its own sideband entry. A pulse this short is outside
+// the interface specification's reset rules; it is the only way to reach the drop after the reset (at
+// the minimum length the rest of the segment falls inside the reset).
+//
+// The test follows every segment on the write side by its own count of words. A segment with a word
+// dropped must have no later word written, must have met a reset, and counts as a cut, which counter 14
+// must match. Every segment written whole must leave the east pins whole and in order, with its data,
+// flow, AIS flag and frame markers, unless a reset of the FIFO lost it; none may go missing between
+// two that are played. Two flows take turns, so a segment that showed another's sideband entry would
+// show the wrong flow, and odu_ready is low one cycle in five, so that resets also meet words in the
+// skid buffer.
 //
 // The pulse must still reset both sides of the FIFO together: the read side has to stay in reset until
-// the write pointer's return to 0 has crossed to clk_odu, about 2 clk_pkt and 2 clk_odu edges after the
-// pin falls, or it leaves reset against the old write pointer and plays stale words. Its reset ends 1
-// to 2 clk_odu edges after the pin rises, so the pulse must be about 4 ns or longer. The cases take 3 to
-// 5 clk_pkt cycles (2.8 to 4.7 ns); at these clock phases all three lengths reset both sides together,
-// and a pulse of 2 cycles (1.9 ns) does not.
+// the write pointer's return to 0 has crossed to clk_odu, or it leaves reset against the old write
+// pointer and plays stale words. The cases take 3 to 5 clk_pkt cycles (2.8 to 4.7 ns), which did so at
+// this test's clock phases; 2 cycles (1.9 ns) did not.
 //
-// The first 21 cases feed the flow slower than the egress plays, so segments come apart. The 9 burst
-// cases feed it faster, empty the FIFO with a first pulse and place the second in the back-to-back
-// segments that follow, so that a segment's first word also comes inside a reset right after a cut
-// segment, where it must be counted as a cut of its own.
+// The first 21 cases feed the flows slower than the egress plays, so segments come apart and are the
+// packets' own. The 9 burst cases send packets back to back: the flows fall behind, their packets are
+// dropped as ahead of the window, and the playout fills in AIS segments. A first pulse empties the FIFO
+// and the second falls in the back-to-back segments that follow, so that a segment's first word also
+// comes inside a reset right after a cut segment, where it must be counted as a cut of its own.
+// The reach lines at the end fail if the cases did not reach the drop after a reset, a cut segment of a
+// packet with words after its reset, a first word in a reset right after a cut, or a read-side reset
+// with words in the skid buffer.
 
 module fifo_cut_tb;
 
@@ -28,8 +38,8 @@ module fifo_cut_tb;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
   localparam int FIFO_DROP = 14;
   localparam int SEGMENTS = 256;
-  localparam int FLOW = 5;
-  localparam logic [19:0] LABEL = 20'h2_3456;
+  localparam int FLOWS [2] = '{5, 9};
+  localparam logic [19:0] LABELS [2] = '{20'h2_3456, 20'h2_789A};
 
   logic         clk_pkt = 1'b0;
   logic         clk_odu = 1'b0;
@@ -190,27 +200,30 @@ module fifo_cut_tb;
     apb_access(1'b0, address, '0, data);
   endtask
 
-  // Packets of the flow, in order, each segment word carrying its packet's number and its own index:
-  // word w of packet n is {n, w, fill}. Beat b (1 to 4) carries words 2b-2 (upper half) and 2b-1.
+  // Packets of two flows in turn, each flow's in order. Word w of packet n of a flow is {n, w, flow, fill},
+  // and beat b (1 to 4) carries words 2b-2 (upper half) and 2b-1. With two flows a segment whose
+  // sideband entry is missed shows the other flow's entry.
   bit traffic_on = 0;
-  int next_number = 100;
+  int next_number [2] = '{100, 5000};
   int packet_gap = 6;
 
-  function automatic logic [127:0] word_of(input int number, input int w);
-    return {16'(number), 8'(w), {13{8'h5A ^ 8'(number)}}};
+  function automatic logic [127:0] word_of(input int number, input int w, input int flow);
+    return {16'(number), 8'(w), 8'(flow), {12{8'h5A ^ 8'(number)}}};
   endfunction
 
-  task automatic send_packet(input int number);
+  task automatic send_packet(input int which);
+    int number;
+    number = next_number[which];
     @(negedge clk_pkt);
     pkt_tvalid = 1'b1;
     pkt_tkeep = '1;
     pkt_tlast = 1'b0;
     pkt_tdata = '0;
-    pkt_tdata[255:236] = LABEL;
+    pkt_tdata[255:236] = LABELS[which];
     pkt_tdata[207:192] = 16'(number);
     for (int beat = 1; beat <= 4; beat++) begin
       do @(negedge clk_pkt); while (pkt_tready !== 1'b1);
-      pkt_tdata = {word_of(number, 2 * beat - 2), word_of(number, 2 * beat - 1)};
+      pkt_tdata = {word_of(number, 2 * beat - 2, FLOWS[which]), word_of(number, 2 * beat - 1, FLOWS[which])};
       pkt_tlast = (beat == 4);
     end
     do @(negedge clk_pkt); while (pkt_tready !== 1'b1);
@@ -218,15 +231,18 @@ module fifo_cut_tb;
     pkt_tlast = 1'b0;
     pkt_tkeep = '0;
     pkt_tdata = '0;
+    next_number[which]++;
     repeat (packet_gap) @(negedge clk_pkt);
   endtask
 
   initial begin
+    int which;
+    which = 0;
     wait (rst_pkt_n === 1'b1);
     forever begin
       if (traffic_on) begin
-        send_packet(next_number);
-        next_number++;
+        send_packet(which);
+        which = 1 - which;
       end
       else begin
         @(negedge clk_pkt);
@@ -234,37 +250,88 @@ module fifo_cut_tb;
     end
   end
 
+  // A segment as the write side receives it from the playout, with the markers that its sideband entry
+  // must give at the east pins
+  typedef struct packed {
+    logic [1023:0] data;
+    logic [5:0]    flow;
+    logic          ais;
+    logic          sof;
+    logic [2:0]    sof_word;
+    logic [3:0]    sof_lane;
+    logic          mfs;
+  } segment_t;
+
+  // Segments written whole, in FIFO order, that the east pins must show in that order. When the write
+  // side enters a reset, those not yet played move to `old`: the read side may still play them until
+  // its own reset, and loses the rest. Once a segment written after the reset is played, none of the
+  // old ones may follow.
+  segment_t expected[$];
+  segment_t old[$];
+
   // Write side of the egress FIFO, in the middle of each clk_pkt cycle: the test follows each segment
   // from its first word by its own count and sees which words the macros take. A word is a written
-  // segment's only if every word before it was written: once one is dropped, none after it may be.
+  // segment's only if every word before it was written: once one is dropped, none after it may be. A
+  // segment with no word in a reset must be written whole.
+  segment_t incoming;
   int segment_words = 0;        // words of the open segment seen so far, 0 when none is open
   int segment_written = 0;      // of those, words written to the macros
+  bit segment_touched = 0;      // a word of it came while the write side was in reset
   int cut_segments = 0;         // segments with fewer than 8 words written
+  int cut_real = 0;             // of those, segments of packets rather than AIS
   int words_after_reset = 0;    // words of a cut segment that arrived after the reset had ended
+  bit segment_after = 0;        // the open segment had such words
+  int real_cut_after = 0;       // cut segments of packets with words after the reset
   bit reset_seen = 0;           // the FIFO reset was high while the open segment was arriving
   bit reset_over = 0;           // and has ended since
-  int first_word_cycle = -1;
   bit last_cut = 0;             // the last segment closed was cut
   int first_in_reset_after_cut = 0;  // first words that came in a reset right after a cut segment
+  bit write_reset_before = 0;
+  int written_whole = 0;
 
   function automatic void close_segment();
     if (segment_words != 0) begin
       last_cut = (segment_written < 8);
-      if (segment_written < 8) begin
+      if (segment_written == 8) begin
+        expected.push_back(incoming);
+        written_whole++;
+      end
+      else begin
         cut_segments++;
+        if (!incoming.ais) begin
+          cut_real++;
+          if (segment_after) begin
+            real_cut_after++;
+          end
+        end
+        if (!segment_touched) begin
+          error($sformatf("segment of flow %0d with %0d of its 8 words written and no reset while it came",
+                          incoming.flow, segment_written));
+        end
       end
     end
     segment_words = 0;
     segment_written = 0;
+    segment_touched = 0;
+    segment_after = 0;
     reset_seen = 0;
     reset_over = 0;
   endfunction
 
   always @(negedge clk_pkt) begin
+    bit in_reset;
     if (rst_pkt_n === 1'b1 && dut.reset_pkt === 1'b0) begin
+      in_reset = (dut.u_egress.u_write.fifo_reset === 1'b1);
+      if (in_reset && !write_reset_before) begin
+        while (expected.size() > 0) begin
+          old.push_back(expected.pop_front());
+        end
+      end
+      write_reset_before = in_reset;
       if (segment_words != 0) begin
-        if (dut.u_egress.u_write.fifo_reset === 1'b1) begin
+        if (in_reset) begin
           reset_seen = 1;
+          segment_touched = 1;
         end
         else if (reset_seen) begin
           reset_over = 1;
@@ -273,15 +340,27 @@ module fifo_cut_tb;
       if (dut.u_egress.u_write.write_valid === 1'b1) begin
         if (dut.u_egress.u_write.write_first === 1'b1) begin
           close_segment();
-          first_word_cycle = cycle;
-          reset_seen = (dut.u_egress.u_write.fifo_reset === 1'b1);
-          if (reset_seen && last_cut) begin
+          reset_seen = in_reset;
+          segment_touched = in_reset;
+          if (in_reset && last_cut) begin
             first_in_reset_after_cut++;
+          end
+          incoming = '0;
+          incoming.flow = dut.u_egress.u_write.write_flow;
+          incoming.ais = dut.u_egress.u_write.write_ais;
+          // Without a frame start the pins show no word, lane or multiframe marker
+          incoming.sof = dut.u_egress.u_write.write_sof;
+          if (incoming.sof) begin
+            incoming.sof_word = dut.u_egress.u_write.write_sof_word;
+            incoming.sof_lane = dut.u_egress.u_write.write_sof_lane;
+            incoming.mfs = dut.u_egress.u_write.write_mfs;
           end
         end
         if (dut.u_egress.u_write.write_first === 1'b1 || segment_words != 0) begin
+          incoming.data[1023 - 128 * segment_words -: 128] = dut.u_egress.u_write.write_data;
           if (reset_over && segment_written < 8) begin
             words_after_reset++;
+            segment_after = 1;
           end
           if (dut.u_egress.u_write.fifo_write_enable === 1'b1) begin
             if (segment_written != segment_words) begin
@@ -297,19 +376,100 @@ module fifo_cut_tb;
         end
       end
     end
+    else begin
+      segment_words = 0;
+      segment_written = 0;
+      expected.delete();
+      old.delete();
+    end
   end
 
-  // East pins, in the middle of each clk_odu cycle. Each segment must start with odu_sos, hold 8 words
-  // of one packet in order, and come after the previous one's packet. A read-side reset may cut the
-  // segment being played; output then starts again with a segment's first word.
+  // East pins, in the middle of each clk_odu cycle, where odu_ready is also set for the next edge (high
+  // four cycles in five at random, so that the skid buffer holds words). Each segment must start with
+  // odu_sos and keep its flow and AIS flag, and must equal the next segment written whole: its data, its
+  // flow, its AIS flag and the frame markers of its sideband entry. A read-side reset may cut the segment
+  // being played; output then starts again with a segment's first word. A segment of packets must also
+  // hold its packet's words in order, and each flow's packets must come in order.
+  segment_t received;
   int rx_words = 0;
-  int rx_number = -1;
-  int last_number = -1;
+  int rx_sof_count = 0;
+  int last_number [2] = '{-1, -1};
   int segments_out = 0;
   int ais_out = 0;
+  int old_played = 0;
+  int read_resets = 0;
+  int read_resets_holding = 0;  // read-side resets that met words in the skid buffer
+  bit read_reset_before = 0;
+
+  function automatic string describe(input segment_t s);
+    return $sformatf("flow %0d %s, first word %h, frame start %0b at word %0d lane %0d, multiframe %0b", s.flow,
+                     s.ais ? "AIS" : "real", s.data[1023 -: 128], s.sof, s.sof_word, s.sof_lane, s.mfs);
+  endfunction
+
+  function automatic void judge_received();
+    int which;
+    int number;
+    int later;
+    segments_out++;
+    if (received.ais) begin
+      ais_out++;
+    end
+    else begin
+      which = (received.flow == 6'(FLOWS[1]));
+      number = int'(received.data[1023 -: 16]);
+      for (int w = 0; w < 8; w++) begin
+        if (received.data[1023 - 128 * w -: 128] !== word_of(number, w, received.flow)) begin
+          error($sformatf("word %0d of a segment of flow %0d is not word %0d of its packet %0d", w,
+                          received.flow, w, number));
+          break;
+        end
+      end
+      if (number <= last_number[which]) begin
+        error($sformatf("flow %0d: packet %0d played after packet %0d", received.flow, number,
+                        last_number[which]));
+      end
+      last_number[which] = number;
+    end
+    if (expected.size() > 0 && received === expected[0]) begin
+      void'(expected.pop_front());
+      old.delete();
+    end
+    else if (old.size() > 0 && received === old[0]) begin
+      void'(old.pop_front());
+      old_played++;
+    end
+    else begin
+      later = -1;
+      foreach (expected[i]) begin
+        if (later < 0 && received === expected[i]) begin
+          later = i;
+        end
+      end
+      if (later > 0) begin
+        error($sformatf("%0d written segments missing at the east pins before one of flow %0d", later,
+                        received.flow));
+        repeat (later + 1) void'(expected.pop_front());
+      end
+      else begin
+        error($sformatf("played %s; next written %s", describe(received),
+                        expected.size() > 0 ? describe(expected[0]) : "none"));
+      end
+    end
+  endfunction
 
   always @(negedge clk_odu) begin
-    if (rst_odu_n !== 1'b1 || dut.u_egress.u_read.fifo_reset === 1'b1 || rst_pkt_n !== 1'b1) begin
+    bit in_reset;
+    odu_ready = ($urandom_range(4) != 0);
+    in_reset = (rst_odu_n !== 1'b1 || dut.u_egress.u_read.fifo_reset === 1'b1 || rst_pkt_n !== 1'b1);
+    if (dut.u_egress.u_read.fifo_reset === 1'b1 && !read_reset_before) begin
+      read_resets++;
+      if (dut.u_egress.u_read.skid_count !== 2'd0) begin
+        read_resets_holding++;
+      end
+      old.delete();
+    end
+    read_reset_before = (dut.u_egress.u_read.fifo_reset === 1'b1);
+    if (in_reset) begin
       rx_words = 0;
     end
     else if (odu_valid === 1'b1 && odu_ready === 1'b1) begin
@@ -318,32 +478,37 @@ module fifo_cut_tb;
           error($sformatf("segment start after %0d words of the previous segment", rx_words));
         end
         rx_words = 0;
-        rx_number = int'(odu_data[127:112]);
       end
       else if (rx_words == 0) begin
-        error($sformatf("ODU word without odu_sos where a segment must start (word index %0d of packet %0d)",
-                        odu_data[111:104], odu_data[127:112]));
+        error("ODU word without odu_sos where a segment must start");
       end
       if (rx_words != 0 || odu_sos === 1'b1) begin
-        if (odu_ais === 1'b1) begin
-          if (rx_words == 0) begin
-            ais_out++;
-          end
+        if (rx_words == 0) begin
+          received = '0;
+          received.flow = odu_flow;
+          received.ais = odu_ais;
+          rx_sof_count = 0;
         end
-        else if (int'(odu_data[127:112]) != rx_number || int'(odu_data[111:104]) != rx_words ||
-                 odu_flow !== 6'(FLOW)) begin
-          error($sformatf("word %0d of the segment of packet %0d is word %0d of packet %0d, flow %0d", rx_words,
-                          rx_number, odu_data[111:104], odu_data[127:112], odu_flow));
+        else if (odu_flow !== received.flow || odu_ais !== received.ais) begin
+          error($sformatf("odu_flow or odu_ais changes at word %0d of a segment", rx_words));
+        end
+        received.data[1023 - 128 * rx_words -: 128] = odu_data;
+        if (odu_sof === 1'b1) begin
+          rx_sof_count++;
+          received.sof = 1'b1;
+          received.sof_word = 3'(rx_words);
+          received.sof_lane = odu_sof_lane;
+          received.mfs = odu_mfs;
+        end
+        else if (odu_sof_lane !== 4'd0 || odu_mfs !== 1'b0) begin
+          error($sformatf("odu_sof_lane or odu_mfs set without odu_sof at word %0d", rx_words));
         end
         rx_words++;
         if (rx_words == 8) begin
-          if (odu_ais !== 1'b1) begin
-            if (rx_number <= last_number) begin
-              error($sformatf("packet %0d played after packet %0d", rx_number, last_number));
-            end
-            last_number = rx_number;
+          if (rx_sof_count > 1) begin
+            error("two frame starts in one segment");
           end
-          segments_out++;
+          judge_received();
           rx_words = 0;
         end
       end
@@ -440,8 +605,10 @@ module fifo_cut_tb;
     $asserton(0, dut);
     repeat (100) @(posedge clk_pkt);
 
-    // One flow at depth 1, fed in order a little slower than the egress plays
-    register_write(ADDRESS_CONFIG + 12'(4 * FLOW), {1'b1, 3'b000, 4'd1, 4'b0000, LABEL});
+    // Two flows at depth 1, fed in turn and in order, together a little slower than the egress plays
+    for (int which = 0; which < 2; which++) begin
+      register_write(ADDRESS_CONFIG + 12'(4 * FLOWS[which]), {1'b1, 3'b000, 4'd1, 4'b0000, LABELS[which]});
+    end
     traffic_on = 1;
     repeat (400) @(posedge clk_pkt);
 
@@ -451,8 +618,8 @@ module fifo_cut_tb;
       end
     end
 
-    // Packets faster than the egress plays, so that a backlog builds and segments follow back to back
-    // after a reset has emptied the FIFO
+    // Packets back to back, faster than the egress plays: the flows fall behind, and after a reset has
+    // emptied the FIFO the playout's segments follow back to back
     packet_gap = 0;
     repeat (3000) @(posedge clk_pkt);
     for (int length = 3; length <= 5; length++) begin
@@ -470,6 +637,15 @@ module fifo_cut_tb;
       passed++;
       $display("PASS reach: %0d words of cut segments arrived after their resets", reached_after_reset);
     end
+    if (real_cut_after == 0) begin
+      failed++;
+      $display("FAIL reach_real: no segment of a packet had words after its reset");
+    end
+    else begin
+      passed++;
+      $display("PASS reach_real: %0d segments of packets had words after their resets, of %0d cut segments of packets",
+               real_cut_after, cut_real);
+    end
     if (first_in_reset_after_cut == 0) begin
       failed++;
       $display("FAIL reach_back_to_back: no segment's first word came in a reset right after a cut segment");
@@ -479,21 +655,33 @@ module fifo_cut_tb;
       $display("PASS reach_back_to_back: %0d first words came in a reset right after a cut segment",
                first_in_reset_after_cut);
     end
+    if (read_resets_holding == 0) begin
+      failed++;
+      $display("FAIL reach_skid: no read-side reset met words in the skid buffer, of %0d", read_resets);
+    end
+    else begin
+      passed++;
+      $display("PASS reach_skid: %0d of %0d read-side resets met words in the skid buffer", read_resets_holding,
+               read_resets);
+    end
 
     // Every segment back in the pool once the flow is quiet and disabled
     traffic_on = 0;
     repeat (300) @(posedge clk_pkt);
-    register_write(ADDRESS_CONFIG + 12'(4 * FLOW), {1'b0, 3'b000, 4'd1, 4'b0000, LABEL});
+    for (int which = 0; which < 2; which++) begin
+      register_write(ADDRESS_CONFIG + 12'(4 * FLOWS[which]), {1'b0, 3'b000, 4'd1, 4'b0000, LABELS[which]});
+    end
     repeat (300) @(posedge clk_pkt);
     register_read(ADDRESS_STATUS, status);
-    if (status[8:0] !== 9'(SEGMENTS) || errors != 0) begin
+    if (status[8:0] !== 9'(SEGMENTS) || expected.size() != 0 || errors != 0) begin
       failed++;
-      $display("FAIL pool: %0d free segments, expected %0d, %0d errors in the run", status[8:0], SEGMENTS, errors);
+      $display("FAIL end: %0d free segments, expected %0d, %0d written segments never played, %0d errors in the run",
+               status[8:0], SEGMENTS, expected.size(), errors);
     end
     else begin
       passed++;
-      $display("PASS pool: %0d free segments, %0d segments played, %0d of them AIS", status[8:0], segments_out,
-               ais_out);
+      $display("PASS end: %0d free segments, %0d of %0d segments written whole played (%0d of them AIS), %0d more from before a reset",
+               status[8:0], segments_out - old_played, written_whole, ais_out, old_played);
     end
 
     $display("fifo cut: %0d passed, %0d failed", passed, failed);
