@@ -141,7 +141,7 @@ scheduler-class:
 FIFO_CUT_DIR ?= build/fifo_cut
 FIFO_CUT_RTL_DIR ?= rtl
 FIFO_CUT_TIMEOUT ?= 60
-FIFO_CUT_CASES := 33
+FIFO_CUT_CASES := 35
 FIFO_CUT_RTL = $(patsubst rtl/%,$(FIFO_CUT_RTL_DIR)/%,$(RTL_FILES))
 
 # The run passes only if the simulator ends with 0 and the one result line counts every case passed
@@ -155,7 +155,7 @@ fifo-cut:
 	code=$$?; \
 	results=$$(grep -c '^fifo cut: [0-9]* passed, [0-9]* failed$$' $$log); \
 	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^fifo cut: $(FIFO_CUT_CASES) passed, 0 failed$$' $$log; then \
-	  grep '^PASS reach\|^PASS pool\|^fifo cut:' $$log; \
+	  grep '^PASS reach\|^PASS end\|^fifo cut:' $$log; \
 	else \
 	  grep '^PASS \|^FAIL \|^ERROR' $$log | head -n 40; \
 	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
