@@ -413,11 +413,10 @@ from the pin to its first synchronizer flops, counted without clock latency.
 
 The minimum lengths hold for glitches too. A ``rst_odu_n`` pulse must reset both sides of the
 egress FIFO together: the read side has to stay in reset until the write pointer's return to 0
-has crossed to ``clk_odu``, which needs a pulse of about 4 ns. In the directed FIFO cut test
-(``make fifo-cut``) pulses of 2.8 to 4.7 ns did so at the test's clock phases. In a trial with
-pulses of 1.9 ns the two sides did not reset together in two of seven cases, and the egress
-played words of earlier segments inside later ones (run record Own checks after release 1.1,
-section Egress FIFO cut test).
+has crossed to ``clk_odu``. In the directed FIFO cut test (``make fifo-cut``) pulses of 2.8 to
+4.7 ns did so at the test's clock phases. In a trial with pulses of 1.9 ns four of ten cases
+failed, with stale words and a segment played twice at the east pins (run record Own checks
+after release 1.1, section Egress FIFO cut test).
 
 
 Port budgets

@@ -431,49 +431,71 @@ next segment's first word, counts the cut once (counter 14) and restarts the out
 segment's first word. At the minimum length of ``rst_odu_n`` the rest of a cut segment always
 falls inside the reset, so the bench never reached the drop after the reset. The directed test
 ``tests/fifo_cut_tb.sv`` (``make fifo-cut``) gives ``rst_odu_n`` pulses of 3, 4 and 5
-``clk_pkt`` cycles, timed to reach the write side at word 2 to 8 of a segment. Its own count of
-each segment's words on the write side checks that no word of a segment is written after one
-of it was dropped and gives the cuts that counter 14 must match. The east pins must show whole
-segments of one packet each, words in order, packets in order, and the pool must be whole at the
-end. Nine burst cases feed the flow faster than the egress plays, empty the FIFO with a first
-pulse and cut the back-to-back segments that follow. On commit f824862 in the working
-checkout::
+``clk_pkt`` cycles, timed to reach the write side at word 2 to 8 of a segment, with two flows
+taking turns and ``odu_ready`` low one cycle in five. It follows each segment on the write side
+by its own count of words: a segment with a dropped word must have met a reset and have no later
+word written, and counts as a cut, which counter 14 must match. Every segment written whole must
+leave the east pins whole and in order, with its data, flow, AIS flag and frame markers, unless a
+FIFO reset lost it, and the pool must be whole at the end. Nine burst cases send packets back to
+back: the flows fall behind, their packets are dropped as ahead of the window (counter 4 rose
+from 436 to 1013 and counter 1 stayed at 738 over the burst cases in an instrumented copy), and
+the playout fills in AIS segments back to back, which a first pulse and then the case's pulse
+cut. On commit 6ab81b1 in the working checkout::
 
-    PASS word_2_length_3: 1 cut, 3 of their words after the reset, 0 first words in the reset after a cut, 20 segments played after it
-    PASS burst_word_7_length_3: 4 cut, 6 of their words after the reset, 2 first words in the reset after a cut, 26 segments played after it
-    PASS reach: 57 words of cut segments arrived after their resets
-    PASS reach_back_to_back: 10 first words came in a reset right after a cut segment
-    PASS pool: 256 free segments, 1272 segments played, 624 of them AIS
-    fifo cut: 33 passed, 0 failed
+    PASS word_2_length_3: 1 cut, 3 of their words after the reset, 0 first words in the reset after a cut, 18 segments played after it
+    PASS burst_word_6_length_3: 4 cut, 7 of their words after the reset, 2 first words in the reset after a cut, 20 segments played after it
+    PASS reach: 56 words of cut segments arrived after their resets
+    PASS reach_real: 6 segments of packets had words after their resets, of 18 cut segments of packets
+    PASS reach_back_to_back: 8 first words came in a reset right after a cut segment
+    PASS reach_skid: 13 of 40 read-side resets met words in the skid buffer
+    PASS end: 256 free segments, 1127 of 1216 segments written whole played (453 of them AIS), 0 more from before a reset
+    fifo cut: 35 passed, 0 failed
 
-``make eco-rtl`` runs it on the copy with the drop-counter patches too, where it also passes 33
-of 33.
+So 15 of the 30 cases reach the drop after the reset: six slow cases, with segments of packets,
+and all nine burst cases, with AIS segments. The ``word_8`` cases of the slow phase cut nothing
+and check that nothing is counted. No segment has a frame start, since the test's payload holds
+no frame alignment, so the frame markers are compared only as absent.
 
-Four one-line faults of ``rtl/egress_write.sv`` in scratch copies failed it:
+Eight faults of the egress in scratch copies of the RTL failed it:
 
-===================================================================  ==========================
-fault                                                                result
-===================================================================  ==========================
-``word_keep`` without ``~segment_cut``: the rest of a cut segment    14 passed, 19 failed
-written after the reset (the R6 fault)                               (``word 5 of a segment
-                                                                     written after an earlier
-                                                                     word of it was dropped``)
-``segment_dropped <= 1'b0``: no cut counted                          6 passed, 27 failed
-``cut_now`` without ``~segment_cut``: a cut counted in every cycle   9 passed, 24 failed
+====================================================================  ====================
+fault                                                                 result
+====================================================================  ====================
+``word_keep`` without ``~segment_cut``: the rest of a cut segment     16 passed, 19 failed
+written after the reset (the R6 fault)
+``segment_dropped <= 1'b0``: no cut counted                           8 passed, 27 failed
+``cut_now`` without ``~segment_cut``: a cut counted in every cycle    12 passed, 23 failed
 of the reset
-``segment_dropped <= cut_now & ~segment_cut``: a segment whose       25 passed, 8 failed
+``segment_dropped <= cut_now & ~segment_cut``: a segment whose        29 passed, 6 failed
 first word comes in the reset right after a cut one is not counted
-===================================================================  ==========================
+the first segment after each reset dropped and counted                4 passed, 31 failed
+the read side discards the first 8 words after each reset             4 passed, 31 failed
+the first segment after each read-side reset marked AIS, with its     4 passed, 31 failed
+data inverted and flow 63
+the sideband entry of the first segment after each reset not          15 passed, 20 failed
+written
+====================================================================  ====================
 
-The last fault passed the test's first version, which had only the 21 cases with the segments
-apart; the burst cases were added for it and fail it with ``counter 14 moved 2 for 3 cut
-segments``. The test's first version also ran pulses of 2 cycles (1.9 ns, the length loop
-starting at 2). Two of those seven cases failed, with words of earlier packets inside later
-segments (``word 4 of the segment of packet 195 is word 4 of packet 187``): at that length the
-FIFO's two sides did not reset together, so the read side ran against a write pointer that had
-not yet come back to 0. A pulse that short is outside the interface specification's minimum
-of 20 ns, and the integration notes, section Resets, say that glitches must keep to it. The
-sign-off command's coverage figures come from the bench and do not count this test.
+The test's first version (commit 8ba62c9) had only the 21 cases with segments apart and passed
+the fourth fault; the burst cases were added for it (commit 8a7b0f0). That version judged the
+east pins only by framing and by packet order, took the cuts to expect from the write side
+without asking that each met a reset, and did not look at AIS segments' contents or at the
+sideband's flow, so it passed the last four faults with 33 of 33; a second read of the test
+found them, and the current version (commit eea38e9) compares the east pins with the segments
+written. Its first error on each: ``segment of flow 5 with 0 of its 8 words written and no reset
+while it came``, ``1 written segments missing at the east pins before one of flow 9``, ``played
+flow 63 AIS ...; next written flow 5 real ...`` and ``word 0 of a segment of flow 5 is not word
+0 of its packet 5033``.
+
+The test's first version also ran pulses of 2 cycles (1.9 ns); two of its seven cases failed
+with words of earlier packets inside later segments. With the current test and the length loop
+starting at 2, four of the ten 1.9 ns cases fail, with a segment played twice (``flow 5: packet
+131 played after packet 131``) and stale words. At that length the FIFO's two sides do not reset
+together, so the read side runs against a write pointer that has not yet come back to 0. A pulse
+that short is outside the interface specification's minimum of 20 ns, and the integration
+notes, section Resets, say that glitches must keep to it. The sign-off command's coverage figures
+come from the bench and do not count this test, and ``make eco-rtl`` runs it on the copy with
+the drop-counter patches too.
 
 Release runs of commits a561374 and 3de8489
 -------------------------------------------
