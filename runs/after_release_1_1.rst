@@ -518,3 +518,22 @@ reports (``hold-repair cells: 6241, 385.3 um2 of 7315.7 um2 standard cells (5.3%
 10%)``). The drop-counter test failed as before (``counter race: 4 passed, 5 failed``), so
 ``make signoff`` ended with an error on both. CI passed on commit a561374 in 5 minutes 7 seconds
 and on commit 3de8489 in 5 minutes 7 seconds, each in a fresh clone beside the release run.
+
+Release run of commit 0537d33
+-----------------------------
+
+A fresh clone of commit 0537d33, with the FIFO cut test in its current form, ran ``make signoff
+SIGNOFF_ARGS=--release`` with an empty ``HOME`` in 61 minutes. It rebuilt ``5_3_eco.def`` and
+``6_final.def`` equal to release 1.1's (sha256 ``bbed8baa...`` and ``0c5d55cc...``) and gave::
+
+    fifo cut: 35 passed, 0 failed
+    bench faults: 48 of 48 caught
+    PASS  faults       14 of 14 items passed, 468 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 31 passed; not applicable: frozen, antenna, levels
+
+The hand-off check (``check: 0 failures``), scan shift (16 of 16), the four-state reset check
+(12 of 12 for each of 8 seeds), the scheduler test (4 of 4), the bench with assertions (12 of
+12) and the cell, clock and hold reports passed with the figures above, and the drop-counter test failed as before (``counter race: 4
+passed, 5 failed``), so ``make signoff`` ended with an error. CI passed on the same commit in 5
+minutes 13 seconds in a fresh clone beside it.
