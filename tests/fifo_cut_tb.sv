@@ -19,14 +19,22 @@
 // pointer and plays stale words. The cases take 3 to 5 clk_pkt cycles (2.8 to 4.7 ns), which did so at
 // this test's clock phases; 2 cycles (1.9 ns) did not.
 //
+// Every third packet of a flow has its frame-start flag P set, at offsets that vary with the packet's
+// number, so that the flows are aligned and their segments carry frame starts at many words and lanes.
+// Half of those offsets put the MFAS byte on a payload byte that is 0 in every fourth packet, so that
+// multiframe starts are played too.
+//
 // The first 21 cases feed the flows slower than the egress plays, so segments come apart and are the
-// packets' own. The 9 burst cases send packets back to back: the flows fall behind, their packets are
+// packets' own. The 18 burst cases send packets back to back: the flows fall behind, their packets are
 // dropped as ahead of the window, and the playout fills in AIS segments. A first pulse empties the FIFO
 // and the second falls in the back-to-back segments that follow, so that a segment's first word also
-// comes inside a reset right after a cut segment, where it must be counted as a cut of its own.
+// comes inside a reset right after a cut segment, where it must be counted as a cut of its own. The
+// first 9 burst cases time the second pulse from the first segment after the first pulse, which has
+// been an AIS segment; the last 9 time it from the first segment of a packet, so that segments of
+// packets are cut there too.
 // The reach lines at the end fail if the cases did not reach the drop after a reset, a cut segment of a
-// packet with words after its reset, a first word in a reset right after a cut, or a read-side reset
-// with words in the skid buffer.
+// packet with words after its reset, a first word in a reset right after a cut segment of a packet, a
+// read-side reset with words in the skid buffer, or played frame and multiframe starts.
 
 module fifo_cut_tb;
 
@@ -200,15 +208,17 @@ module fifo_cut_tb;
     apb_access(1'b0, address, '0, data);
   endtask
 
-  // Packets of two flows in turn, each flow's in order. Word w of packet n of a flow is {n, w, flow, fill},
-  // and beat b (1 to 4) carries words 2b-2 (upper half) and 2b-1. With two flows a segment whose
-  // sideband entry is missed shows the other flow's entry.
+  // Packets of two flows in turn, each flow's in order. Word w of packet n of a flow is
+  // {n, w, flow, n mod 4, fill}, and beat b (1 to 4) carries words 2b-2 (upper half) and 2b-1. With two
+  // flows a segment whose sideband entry is missed shows the other flow's entry. P is set in packets whose
+  // number is a multiple of 3: for multiples of 6 at offset 16k + 14 (k = (n / 6) mod 7), whose MFAS byte
+  // is byte 4 of word k + 1, that is n mod 4; for the others at (37 n) mod 128.
   bit traffic_on = 0;
   int next_number [2] = '{100, 5000};
   int packet_gap = 6;
 
   function automatic logic [127:0] word_of(input int number, input int w, input int flow);
-    return {16'(number), 8'(w), 8'(flow), {12{8'h5A ^ 8'(number)}}};
+    return {16'(number), 8'(w), 8'(flow), 8'(number % 4), {11{8'h5A ^ 8'(number)}}};
   endfunction
 
   task automatic send_packet(input int which);
@@ -221,6 +231,14 @@ module fifo_cut_tb;
     pkt_tdata = '0;
     pkt_tdata[255:236] = LABELS[which];
     pkt_tdata[207:192] = 16'(number);
+    if (number % 6 == 0) begin
+      pkt_tdata[215] = 1'b1;
+      pkt_tdata[214:208] = 7'(16 * ((number / 6) % 7) + 14);
+    end
+    else if (number % 3 == 0) begin
+      pkt_tdata[215] = 1'b1;
+      pkt_tdata[214:208] = 7'((number * 37) % 128);
+    end
     for (int beat = 1; beat <= 4; beat++) begin
       do @(negedge clk_pkt); while (pkt_tready !== 1'b1);
       pkt_tdata = {word_of(number, 2 * beat - 2, FLOWS[which]), word_of(number, 2 * beat - 1, FLOWS[which])};
@@ -285,13 +303,16 @@ module fifo_cut_tb;
   bit reset_seen = 0;           // the FIFO reset was high while the open segment was arriving
   bit reset_over = 0;           // and has ended since
   bit last_cut = 0;             // the last segment closed was cut
+  bit last_cut_real = 0;        // and was a segment of a packet
   int first_in_reset_after_cut = 0;  // first words that came in a reset right after a cut segment
+  int first_in_reset_after_real = 0; // of those, right after a cut segment of a packet
   bit write_reset_before = 0;
   int written_whole = 0;
 
   function automatic void close_segment();
     if (segment_words != 0) begin
       last_cut = (segment_written < 8);
+      last_cut_real = last_cut && !incoming.ais;
       if (segment_written == 8) begin
         expected.push_back(incoming);
         written_whole++;
@@ -344,6 +365,7 @@ module fifo_cut_tb;
           segment_touched = in_reset;
           if (in_reset && last_cut) begin
             first_in_reset_after_cut++;
+            first_in_reset_after_real += last_cut_real;
           end
           incoming = '0;
           incoming.flow = dut.u_egress.u_write.write_flow;
@@ -396,6 +418,9 @@ module fifo_cut_tb;
   int last_number [2] = '{-1, -1};
   int segments_out = 0;
   int ais_out = 0;
+  int sof_out = 0;              // segments played with a frame start
+  int sof_ais_out = 0;          // of those, AIS segments
+  int mfs_out = 0;              // segments played with a multiframe start
   int old_played = 0;
   int read_resets = 0;
   int read_resets_holding = 0;  // read-side resets that met words in the skid buffer
@@ -411,6 +436,13 @@ module fifo_cut_tb;
     int number;
     int later;
     segments_out++;
+    if (received.sof) begin
+      sof_out++;
+      sof_ais_out += received.ais;
+    end
+    if (received.mfs) begin
+      mfs_out++;
+    end
     if (received.ais) begin
       ais_out++;
     end
@@ -523,7 +555,7 @@ module fifo_cut_tb;
   int failed = 0;
   int reached_after_reset = 0;
 
-  task automatic run_case(input int word, input int length, input bit burst = 0);
+  task automatic run_case(input int word, input int length, input bit burst = 0, input bit packet = 0);
     string name;
     string problem;
     int errors_before;
@@ -536,11 +568,13 @@ module fifo_cut_tb;
     int expected_cuts;
     int after_reset;
     int back_before;
-    name = $sformatf("%sword_%0d_length_%0d", burst ? "burst_" : "", word, length);
+    int real_before;
+    name = $sformatf("%s%sword_%0d_length_%0d", burst ? "burst_" : "", packet ? "packet_" : "", word, length);
     problem = "";
     register_read(ADDRESS_COUNTER + 12'(4 * FIFO_DROP), count_before);
     errors_before = errors;
     cut_before = cut_segments;
+    real_before = cut_real;
     back_before = first_in_reset_after_cut;
 
     // In a burst case a first reset empties the FIFO, so that the segments after it come back to back
@@ -554,7 +588,7 @@ module fifo_cut_tb;
     // A segment whose first word comes in a cycle of its own, with the rest of the segment to follow
     @(negedge clk_pkt);
     while (!(dut.u_egress.u_write.write_valid === 1'b1 && dut.u_egress.u_write.write_first === 1'b1 &&
-             dut.u_egress.u_write.fifo_reset === 1'b0)) begin
+             dut.u_egress.u_write.fifo_reset === 1'b0 && (!packet || dut.u_egress.u_write.write_ais === 1'b0))) begin
       @(negedge clk_pkt);
     end
     start_cycle = cycle;
@@ -584,8 +618,8 @@ module fifo_cut_tb;
     end
     if (problem == "") begin
       passed++;
-      $display("PASS %s: %0d cut, %0d of their words after the reset, %0d first words in the reset after a cut, %0d segments played after it",
-               name, expected_cuts, after_reset, first_in_reset_after_cut - back_before,
+      $display("PASS %s: %0d cut (%0d of packets), %0d of their words after the reset, %0d first words in the reset after a cut, %0d segments played after it",
+               name, expected_cuts, cut_real - real_before, after_reset, first_in_reset_after_cut - back_before,
                segments_out - segments_before);
     end
     else begin
@@ -627,6 +661,11 @@ module fifo_cut_tb;
         run_case(word, length, 1'b1);
       end
     end
+    for (int length = 3; length <= 5; length++) begin
+      for (int word = 6; word <= 8; word++) begin
+        run_case(word, length, 1'b1, 1'b1);
+      end
+    end
 
     // The drop after the reset must have been reached, or the cases prove nothing about it
     if (reached_after_reset == 0) begin
@@ -646,14 +685,15 @@ module fifo_cut_tb;
       $display("PASS reach_real: %0d segments of packets had words after their resets, of %0d cut segments of packets",
                real_cut_after, cut_real);
     end
-    if (first_in_reset_after_cut == 0) begin
+    if (first_in_reset_after_cut == 0 || first_in_reset_after_real == 0) begin
       failed++;
-      $display("FAIL reach_back_to_back: no segment's first word came in a reset right after a cut segment");
+      $display("FAIL reach_back_to_back: %0d first words came in a reset right after a cut segment, %0d of them after a cut segment of a packet",
+               first_in_reset_after_cut, first_in_reset_after_real);
     end
     else begin
       passed++;
-      $display("PASS reach_back_to_back: %0d first words came in a reset right after a cut segment",
-               first_in_reset_after_cut);
+      $display("PASS reach_back_to_back: %0d first words came in a reset right after a cut segment, %0d of them after a cut segment of a packet",
+               first_in_reset_after_cut, first_in_reset_after_real);
     end
     if (read_resets_holding == 0) begin
       failed++;
@@ -663,6 +703,17 @@ module fifo_cut_tb;
       passed++;
       $display("PASS reach_skid: %0d of %0d read-side resets met words in the skid buffer", read_resets_holding,
                read_resets);
+    end
+
+    if (sof_out == 0 || mfs_out == 0) begin
+      failed++;
+      $display("FAIL reach_markers: %0d segments played with a frame start, %0d with a multiframe start", sof_out,
+               mfs_out);
+    end
+    else begin
+      passed++;
+      $display("PASS reach_markers: %0d segments played with a frame start (%0d of them AIS), %0d with a multiframe start",
+               sof_out, sof_ais_out, mfs_out);
     end
 
     // Every segment back in the pool once the flow is quiet and disabled
@@ -680,8 +731,8 @@ module fifo_cut_tb;
     end
     else begin
       passed++;
-      $display("PASS end: %0d free segments, %0d of %0d segments written whole played (%0d of them AIS), %0d more from before a reset",
-               status[8:0], segments_out - old_played, written_whole, ais_out, old_played);
+      $display("PASS end: %0d free segments, %0d of %0d segments written whole played (%0d of them AIS), %0d more from before a reset, at %0.1f us",
+               status[8:0], segments_out - old_played, written_whole, ais_out, old_played, $realtime / 1000.0);
     end
 
     $display("fifo cut: %0d passed, %0d failed", passed, failed);
