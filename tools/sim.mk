@@ -141,7 +141,7 @@ scheduler-class:
 FIFO_CUT_DIR ?= build/fifo_cut
 FIFO_CUT_RTL_DIR ?= rtl
 FIFO_CUT_TIMEOUT ?= 60
-FIFO_CUT_CASES := 35
+FIFO_CUT_CASES := 45
 FIFO_CUT_RTL = $(patsubst rtl/%,$(FIFO_CUT_RTL_DIR)/%,$(RTL_FILES))
 
 # The run passes only if the simulator ends with 0 and the one result line counts every case passed
