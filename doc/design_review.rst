@@ -262,8 +262,9 @@ The testbench has two known weaknesses. The R6 path that drops the words of a cu
 after the reset, up to the next first word, is not reached. At the minimum length of
 ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
 shorter pulse would reach it. The directed test ``make fifo-cut`` gives such pulses and reaches
-it (56 words of cut segments dropped after their resets, in 15 of its 30 cases). The bench's reference model also counts a packet whose label
-only a disabled flow holds as a disabled-flow drop, as the frozen RTL does and the interface
+it (100 words of cut segments dropped after their resets, in its version of commit d29bac2).
+The bench's reference model also counts a packet whose label only a disabled flow holds as a
+disabled-flow drop, as the frozen RTL does and the interface
 specification does not, and its scoreboard checks the unknown-label count (counter 6) only as
 at least the model's count and the disabled-flow count (counter 7) only in its sum with
 counter 6. The bench therefore passes both on the frozen RTL and with the drop-counter patch,

@@ -414,9 +414,10 @@ from the pin to its first synchronizer flops, counted without clock latency.
 The minimum lengths hold for glitches too. A ``rst_odu_n`` pulse must reset both sides of the
 egress FIFO together: the read side has to stay in reset until the write pointer's return to 0
 has crossed to ``clk_odu``. In the directed FIFO cut test (``make fifo-cut``) pulses of 2.8 to
-4.7 ns did so at the test's clock phases. In a trial with pulses of 1.9 ns four of ten cases
-failed, with stale words and a segment played twice at the east pins (run record Own checks
-after release 1.1, section Egress FIFO cut test).
+4.7 ns did so at the test's clock phases. In a trial with pulses of 1.9 ns three of thirteen
+cases failed, with stale words and a segment played twice at the east pins (run record Own
+checks after release 1.1, section FIFO cut test with frame starts and cut segments of packets
+in bursts).
 
 
 Port budgets
@@ -709,7 +710,8 @@ The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/coun
 with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
 copies of the RTL and the bench and runs the drop-counter, scheduler, reset and bench checks
 there, and all of them pass (run record Drop-counter RTL patch), as does the FIFO cut test added
-since (run record Own checks after release 1.1, section Egress FIFO cut test). A synthesis
+since (run record Own checks after release 1.1, sections Egress FIFO cut test and FIFO cut test
+with frame starts and cut segments of packets in bursts). A synthesis
 of the patched copy changes the input cones of three registers of the sequence unit, about 21
 cells, so the ECO would be small. The released views still count as the frozen RTL does.
 

@@ -537,3 +537,62 @@ The hand-off check (``check: 0 failures``), scan shift (16 of 16), the four-stat
 12) and the cell, clock and hold reports passed with the figures above, and the drop-counter test failed as before (``counter race: 4
 passed, 5 failed``), so ``make signoff`` ended with an error. CI passed on the same commit in 5
 minutes 13 seconds in a fresh clone beside it.
+
+FIFO cut test with frame starts and cut segments of packets in bursts
+---------------------------------------------------------------------
+
+The test's version of commit 6ab81b1 had no frame alignment in its payload, so the east pins'
+frame markers were compared only as absent, and its nine burst cases cut AIS segments only. In
+the version of commit d29bac2 every third packet of a flow sets the frame-start flag P, at
+offsets that vary with the packet's number. Half of them put the MFAS byte on a payload byte
+that is 0 in every fourth packet, so that the flows are aligned and their segments carry frame
+and multiframe starts at many words and lanes. Nine more burst cases time the second pulse
+from the first segment of a packet after the first pulse rather than from the first segment of
+any kind. A new reach line wants played frame and multiframe starts, and the back-to-back reach
+line now also wants a first word in a reset right after a cut segment of a packet. On commit
+86328ba in the working checkout (``make fifo-cut``, 5 s)::
+
+    PASS word_2_length_3: 1 cut (1 of packets), 3 of their words after the reset, 0 first words in the reset after a cut, 18 segments played after it
+    PASS burst_packet_word_7_length_3: 3 cut (3 of packets), 6 of their words after the reset, 1 first words in the reset after a cut, 21 segments played after it
+    PASS reach: 100 words of cut segments arrived after their resets
+    PASS reach_real: 10 segments of packets had words after their resets, of 28 cut segments of packets
+    PASS reach_back_to_back: 15 first words came in a reset right after a cut segment, 5 of them after a cut segment of a packet
+    PASS reach_skid: 20 of 58 read-side resets met words in the skid buffer
+    PASS reach_markers: 302 segments played with a frame start (50 of them AIS), 60 with a multiframe start
+    PASS end: 256 free segments, 7022 of 7199 segments written whole played (6245 of them AIS), 0 more from before a reset, at 80.2 us
+    fifo cut: 45 passed, 0 failed
+
+The burst cases with a segment of a packet run longer (the simulated run ends at 80.2 us, of the
+test's 200 us time-out), since after the first pulse the flows play long stretches of AIS before
+a packet's segment comes. In the first nine burst cases the segment that starts the case was
+again an AIS segment in every case. The test passed on the copy with the drop-counter patches
+too (``fifo cut: 45 passed, 0 failed``).
+
+The eight faults of the section Egress FIFO cut test fail the new version (from 5 passed, 40
+failed to 33 passed, 12 failed), and six faults of the frame markers in scratch copies of the
+RTL, each of which the version of commit 6ab81b1 passed with 35 of 35, fail it:
+
+=====================================================================  ===================
+fault                                                                  result
+=====================================================================  ===================
+the frame start shown one word late (``info_sof_word`` compared with   11 passed, 34 failed
+``pending_index + 1``)
+lane bit 0 of ``odu_sof_lane`` lost                                    11 passed, 34 failed
+``odu_mfs`` lost for words that come out of the skid buffer            32 passed, 13 failed
+``odu_sof`` lost for words that come out of the skid buffer            15 passed, 30 failed
+the sideband entry written without its frame-start flag                10 passed, 35 failed
+``odu_mfs`` shown on every word of a segment with a multiframe start   18 passed, 27 failed
+=====================================================================  ===================
+
+Their first errors, in the order of the table: ``played flow 9 real, ..., frame start 1 at word
+3 lane 13, multiframe 0; next written flow 9 real, ..., frame start 1 at word 4 lane 13,
+multiframe 0``, the same with ``lane 12``, ``... multiframe 0; next written ... multiframe 1``,
+``odu_sof_lane or odu_mfs set without odu_sof at word 3``, ``played ... frame start 0 at word 0
+lane 0 ...; next written ... frame start 1 at word 4 lane 13 ...`` and ``odu_sof_lane or odu_mfs
+set without odu_sof at word 0``.
+
+With the length loops set to 2 cycles (1.9 ns) in a scratch copy, 3 of the 13 cases fail
+(``word_3``, ``word_7`` and ``word_8`` of the slow phase), with a segment played twice (``flow
+5: packet 131 played after packet 131``) and words of an earlier segment played where a later
+one was written, as in the section Egress FIFO cut test. The back-to-back reach line fails there
+too, since no cut segment of a packet was followed by a first word in the reset at that length.
