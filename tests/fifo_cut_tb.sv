@@ -10,9 +10,11 @@
 // dropped must have no later word written, must have met a reset, and counts as a cut, which counter 14
 // must match. Every segment written whole must leave the east pins whole and in order, with its data,
 // flow, AIS flag and frame markers, unless a reset of the FIFO lost it; none may go missing between
-// two that are played. Two flows take turns, so a segment that showed another's sideband entry would
-// show the wrong flow, and odu_ready is low one cycle in five, so that resets also meet words in the
-// skid buffer.
+// two that are played. Two flows take turns, 21 and 42, whose numbers differ in every bit of odu_flow,
+// so a segment that showed another's sideband entry would show the wrong flow, and odu_ready is low one
+// cycle in five, so that resets also meet words in the skid buffer. No word may be taken at the third
+// clk_odu edge after rst_odu_n falls or later while it is low (interface specification, section
+// Resets), and the FIFO may never hold more than its 64 words.
 //
 // The pulse must still reset both sides of the FIFO together: the read side has to stay in reset until
 // the write pointer's return to 0 has crossed to clk_odu, or it leaves reset against the old write
@@ -25,7 +27,10 @@
 // multiframe starts are played too.
 //
 // The first 21 cases feed the flows slower than the egress plays, so segments come apart and are the
-// packets' own. The 18 burst cases send packets back to back: the flows fall behind, their packets are
+// packets' own. Four gap cases then start the write side's reset in a cycle without a word inside a
+// segment, which a payload read refused by a packet's write leaves, with pulses of 3, 4, 5 and 22
+// cycles (22 is the minimum length, 20.7 ns), and a stall case holds odu_ready low ten times for 100
+// to 217 cycles, so that the FIFO fills with segments of packets. The 18 burst cases send packets back to back: the flows fall behind, their packets are
 // dropped as ahead of the window, and the playout fills in AIS segments. A first pulse empties the FIFO
 // and the second falls in the back-to-back segments that follow, so that a segment's first word also
 // comes inside a reset right after a cut segment, where it must be counted as a cut of its own. The
@@ -35,6 +40,10 @@
 // The reach lines at the end fail if the cases did not reach the drop after a reset, a cut segment of a
 // packet with words after its reset, a first word in a reset right after a cut segment of a packet, a
 // read-side reset with words in the skid buffer, or played frame and multiframe starts.
+//
+// Apart from the cases, the line "idle markers" reports whether the markers were low in every clk_odu
+// cycle with odu_valid low, which the interface specification, section ODU words, asks for. It does
+// not decide the cases' result; make idle-markers judges it.
 
 module fifo_cut_tb;
 
@@ -46,7 +55,7 @@ module fifo_cut_tb;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
   localparam int FIFO_DROP = 14;
   localparam int SEGMENTS = 256;
-  localparam int FLOWS [2] = '{5, 9};
+  localparam int FLOWS [2] = '{21, 42};
   localparam logic [19:0] LABELS [2] = '{20'h2_3456, 20'h2_789A};
 
   logic         clk_pkt = 1'b0;
@@ -406,6 +415,33 @@ module fifo_cut_tb;
     end
   end
 
+  // The FIFO's macros hold at most 64 words: the write pointer may run at most 64 words ahead of the
+  // read pointer, or a word not yet read is written over. The room rule (specification, section
+  // Egress) keeps it so. The two pointers are compared once neither side has been in reset for 8
+  // clk_pkt cycles, since the sides enter and leave a reset at different times.
+  int fill_peak = 0;
+  int quiet_cycles = 0;
+
+  always @(negedge clk_pkt) begin
+    int fill;
+    if (rst_pkt_n !== 1'b1 || dut.reset_pkt !== 1'b0 || dut.u_egress.u_write.fifo_reset !== 1'b0 ||
+        dut.u_egress.u_read.fifo_reset !== 1'b0) begin
+      quiet_cycles = 0;
+    end
+    else if (quiet_cycles < 8) begin
+      quiet_cycles++;
+    end
+    else begin
+      fill = int'(7'(dut.u_egress.u_write.write_pointer - dut.u_egress.u_read.read_pointer));
+      if (fill > fill_peak) begin
+        fill_peak = fill;
+      end
+      if (fill > 64) begin
+        error($sformatf("the FIFO holds %0d words, over its 64", fill));
+      end
+    end
+  end
+
   // East pins, in the middle of each clk_odu cycle, where odu_ready is also set for the next edge (high
   // four cycles in five at random, so that the skid buffer holds words). Each segment must start with
   // odu_sos and keep its flow and AIS flag, and must equal the next segment written whole: its data, its
@@ -489,9 +525,56 @@ module fifo_cut_tb;
     end
   endfunction
 
+  // The interface specification, section Resets: the ODU domain enters reset up to two of its cycles
+  // after rst_odu_n falls (three with a metastable synchronizer flop, which the simulator never shows),
+  // transfers in those cycles complete, and odu_valid is low from the first cycle of the reset. So no
+  // word may be taken at the third rising edge of clk_odu after the pin fell, or later while it is low.
+  int odu_edges_low = 0;        // rising edges of clk_odu since rst_odu_n fell, 0 while it is high
+  int taken_late = 0;
+
+  always @(posedge clk_odu) begin
+    if (rst_odu_n !== 1'b1) begin
+      odu_edges_low++;
+    end
+    else begin
+      odu_edges_low = 0;
+    end
+  end
+
+  // The interface specification, section ODU words: while odu_valid is low the markers are low. Counted
+  // on its own (line idle_markers), apart from the cut cases, by cycles out of any reset and in one.
+  int idle_marked = 0;
+  int idle_marked_reset = 0;
+  int idle_cycles = 0;
+  string idle_first = "";
+
+  // Long stretches with odu_ready low fill the FIFO with segments of packets
+  bit hold_ready_low = 0;
+
   always @(negedge clk_odu) begin
     bit in_reset;
-    odu_ready = ($urandom_range(4) != 0);
+    odu_ready = hold_ready_low ? 1'b0 : ($urandom_range(4) != 0);
+    if (rst_odu_n !== 1'b1 && odu_edges_low + 1 >= 3 && odu_valid === 1'b1 && odu_ready === 1'b1) begin
+      taken_late++;
+      error($sformatf("odu_valid high at rising edge %0d of clk_odu after rst_odu_n fell, and the word is taken",
+                      odu_edges_low + 1));
+    end
+    if (rst_pkt_n === 1'b1 && dut.reset_pkt === 1'b0 && odu_valid === 1'b0) begin
+      idle_cycles++;
+      if (odu_flow !== 6'd0 || odu_sos !== 1'b0 || odu_ais !== 1'b0 || odu_sof !== 1'b0 || odu_sof_lane !== 4'd0 ||
+          odu_mfs !== 1'b0) begin
+        if (rst_odu_n !== 1'b1 || dut.u_egress.u_read.fifo_reset === 1'b1) begin
+          idle_marked_reset++;
+        end
+        else begin
+          idle_marked++;
+        end
+        if (idle_first == "") begin
+          idle_first = $sformatf("at %0.3f ns flow %0d, sos %b, ais %b, sof %b, lane %0d, mfs %b", $realtime, odu_flow,
+                                 odu_sos, odu_ais, odu_sof, odu_sof_lane, odu_mfs);
+        end
+      end
+    end
     in_reset = (rst_odu_n !== 1'b1 || dut.u_egress.u_read.fifo_reset === 1'b1 || rst_pkt_n !== 1'b1);
     if (dut.u_egress.u_read.fifo_reset === 1'b1 && !read_reset_before) begin
       read_resets++;
@@ -551,11 +634,13 @@ module fifo_cut_tb;
   // side in the cycle of word `word` of a segment (8 is the cycle after its last word, if the words come
   // in consecutive cycles). The pin falls at the middle of cycle F + word - 2, where F is the first word's
   // cycle, and the write side's synchronizer raises the reset two edges later.
+  localparam int GAP_LENGTHS [4] = '{3, 4, 5, 22};
   int passed = 0;
   int failed = 0;
   int reached_after_reset = 0;
 
-  task automatic run_case(input int word, input int length, input bit burst = 0, input bit packet = 0);
+  task automatic run_case(input int word, input int length, input bit burst = 0, input bit packet = 0,
+                          input bit gap = 0);
     string name;
     string problem;
     int errors_before;
@@ -569,7 +654,9 @@ module fifo_cut_tb;
     int after_reset;
     int back_before;
     int real_before;
-    name = $sformatf("%s%sword_%0d_length_%0d", burst ? "burst_" : "", packet ? "packet_" : "", word, length);
+    int waited;
+    name = gap ? $sformatf("gap_length_%0d", length) :
+                 $sformatf("%s%sword_%0d_length_%0d", burst ? "burst_" : "", packet ? "packet_" : "", word, length);
     problem = "";
     register_read(ADDRESS_COUNTER + 12'(4 * FIFO_DROP), count_before);
     errors_before = errors;
@@ -585,21 +672,53 @@ module fifo_cut_tb;
       rst_odu_n = 1'b1;
     end
 
-    // A segment whose first word comes in a cycle of its own, with the rest of the segment to follow
-    @(negedge clk_pkt);
-    while (!(dut.u_egress.u_write.write_valid === 1'b1 && dut.u_egress.u_write.write_first === 1'b1 &&
-             dut.u_egress.u_write.fifo_reset === 1'b0 && (!packet || dut.u_egress.u_write.write_ais === 1'b0))) begin
-      @(negedge clk_pkt);
-    end
-    start_cycle = cycle;
     after_before = words_after_reset;
     segments_before = segments_out;
-    while (cycle < start_cycle + word - 2) begin
-      @(negedge clk_pkt);
+    if (gap) begin
+      // The pin falls in the cycle of a payload read that a packet's write refused, so that the write
+      // side's reset starts two cycles later, in the cycle without a word that the retry leaves in the
+      // segment being written. With the packets apart such refusals come after a reset has emptied the
+      // FIFO, so a first pulse empties it, and again after 400 cycles without one, up to 20 times.
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        @(negedge clk_pkt);
+        rst_odu_n = 1'b0;
+        repeat (5) @(negedge clk_pkt);
+        rst_odu_n = 1'b1;
+        waited = 0;
+        @(negedge clk_pkt);
+        while (!(dut.u_playout.payload_read_valid === 1'b1 && dut.u_playout.payload_read_accept === 1'b0 &&
+                 dut.u_playout.read_active === 1'b1 && dut.u_egress.u_write.fifo_reset === 1'b0) && waited < 400) begin
+          @(negedge clk_pkt);
+          waited++;
+        end
+        if (waited < 400) begin
+          break;
+        end
+      end
+      rst_odu_n = 1'b0;
+      repeat (2) @(negedge clk_pkt);
+      if (!(dut.u_egress.u_write.fifo_reset === 1'b1 && dut.u_egress.u_write.segment_open === 1'b1 &&
+            dut.u_egress.u_write.write_valid === 1'b0)) begin
+        problem = ", the write side's reset did not begin in a cycle without a word inside a segment";
+      end
+      repeat (length - 2) @(negedge clk_pkt);
+      rst_odu_n = 1'b1;
     end
-    rst_odu_n = 1'b0;
-    repeat (length) @(negedge clk_pkt);
-    rst_odu_n = 1'b1;
+    else begin
+      // A segment whose first word comes in a cycle of its own, with the rest of the segment to follow
+      @(negedge clk_pkt);
+      while (!(dut.u_egress.u_write.write_valid === 1'b1 && dut.u_egress.u_write.write_first === 1'b1 &&
+               dut.u_egress.u_write.fifo_reset === 1'b0 && (!packet || dut.u_egress.u_write.write_ais === 1'b0))) begin
+        @(negedge clk_pkt);
+      end
+      start_cycle = cycle;
+      while (cycle < start_cycle + word - 2) begin
+        @(negedge clk_pkt);
+      end
+      rst_odu_n = 1'b0;
+      repeat (length) @(negedge clk_pkt);
+      rst_odu_n = 1'b1;
+    end
 
     // Let the output play on, then judge
     repeat (200) @(negedge clk_pkt);
@@ -629,6 +748,33 @@ module fifo_cut_tb;
     reached_after_reset += after_reset;
   endtask
 
+  // Ten stretches of 100 to 217 clk_odu cycles with odu_ready low, with packets apart: the FIFO fills
+  // with segments of packets, which must all leave whole and in order once odu_ready returns. The FIFO
+  // must have held at least 56 words at least once: the room rule stops the playout at 48 words plus the
+  // segment being written, and a segment picked before its first word arrives may add 8 more.
+  task automatic run_stalls();
+    int errors_before;
+    int segments_before;
+    errors_before = errors;
+    segments_before = segments_out;
+    fill_peak = 0;
+    for (int k = 0; k < 10; k++) begin
+      hold_ready_low = 1'b1;
+      repeat (100 + 13 * k) @(negedge clk_odu);
+      hold_ready_low = 1'b0;
+      repeat (150) @(negedge clk_odu);
+    end
+    if (errors == errors_before && fill_peak >= 56) begin
+      passed++;
+      $display("PASS ready_low: the FIFO held up to %0d words, %0d segments played", fill_peak,
+               segments_out - segments_before);
+    end
+    else begin
+      failed++;
+      $display("FAIL ready_low: the FIFO held up to %0d words (56 wanted), %0d errors", fill_peak, errors - errors_before);
+    end
+  endtask
+
   initial begin
     logic [31:0] status;
     $assertoff(0, dut);
@@ -651,6 +797,13 @@ module fifo_cut_tb;
         run_case(word, length);
       end
     end
+
+    // Resets that begin in a cycle without a word inside a segment, at 3 to 5 cycles and at the
+    // minimum length (22 cycles, 20.7 ns)
+    foreach (GAP_LENGTHS[i]) begin
+      run_case(0, GAP_LENGTHS[i], 1'b0, 1'b0, 1'b1);
+    end
+    run_stalls();
 
     // Packets back to back, faster than the egress plays: the flows fall behind, and after a reset has
     // emptied the FIFO the playout's segments follow back to back
@@ -735,6 +888,10 @@ module fifo_cut_tb;
                status[8:0], segments_out - old_played, written_whole, ais_out, old_played, $realtime / 1000.0);
     end
 
+    // Reported apart from the cut cases, which it does not decide
+    $display("idle markers: %s, %0d of %0d cycles with odu_valid low showed a marker, %0d of them out of any reset%s",
+             (idle_marked + idle_marked_reset == 0 && idle_cycles > 0) ? "PASS" : "FAIL", idle_marked + idle_marked_reset,
+             idle_cycles, idle_marked, idle_first == "" ? "" : {", first ", idle_first});
     $display("fifo cut: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("%0d of %0d cases failed", failed, passed + failed);
