@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut bench-assert bench-faults
+.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers bench-assert bench-faults
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -141,7 +141,7 @@ scheduler-class:
 FIFO_CUT_DIR ?= build/fifo_cut
 FIFO_CUT_RTL_DIR ?= rtl
 FIFO_CUT_TIMEOUT ?= 60
-FIFO_CUT_CASES := 45
+FIFO_CUT_CASES := 50
 FIFO_CUT_RTL = $(patsubst rtl/%,$(FIFO_CUT_RTL_DIR)/%,$(RTL_FILES))
 
 # The run passes only if the simulator ends with 0 and the one result line counts every case passed
@@ -162,6 +162,30 @@ fifo-cut:
 	  grep '^fifo cut:' $$log; \
 	  [ $$code -ne 124 ] || echo "fifo-cut: time-out after $(FIFO_CUT_TIMEOUT) s"; \
 	  echo "fifo-cut: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+# The FIFO cut test's line on the markers while odu_valid is low, from a run of its own. It passes only
+# if the simulator ends with 0 after all the cut cases passed and the one such line says PASS.
+IDLE_MARKERS_DIR ?= build/idle_markers
+IDLE_MARKERS_RTL_DIR ?= rtl
+IDLE_MARKERS_RTL = $(patsubst rtl/%,$(IDLE_MARKERS_RTL_DIR)/%,$(RTL_FILES))
+
+idle-markers:
+	$(call kit_copies,$(IDLE_MARKERS_DIR))
+	@log=$(IDLE_MARKERS_DIR)/fifo_cut.log; \
+	timeout $(FIFO_CUT_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(IDLE_MARKERS_DIR)/cache -f tests/fifo_cut.f \
+	  -v $(IDLE_MARKERS_DIR)/fakeram7_256x256.v -v $(IDLE_MARKERS_DIR)/fakeram7_256x32.v $(IDLE_MARKERS_DIR)/cell_names.v \
+	  $(IDLE_MARKERS_RTL) --top fifo_cut_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	code=$$?; \
+	lines=$$(grep -c '^idle markers: ' $$log); \
+	grep '^idle markers: \|^fifo cut:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^idle markers: PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "idle-markers: time-out after $(FIFO_CUT_TIMEOUT) s"; \
+	  echo "idle-markers: failed; the simulator ended with $$code, $$lines idle marker lines in $$log"; \
 	  exit 1; \
 	fi
 
