@@ -230,6 +230,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) counter-race || status=1; \
 	$(MAKE) scheduler-class || status=1; \
 	$(MAKE) fifo-cut || status=1; \
+	$(MAKE) idle-markers || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -241,7 +242,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 # simulator's checks of the RTL on those copies. A hunk whose context does not match in full stops the
 # target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
-ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch
+ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch
 
 .PHONY: eco-rtl
 eco-rtl:
@@ -255,6 +256,7 @@ eco-rtl:
 	$(MAKE) counter-race COUNTER_RTL_DIR=$(ECO_RTL_DIR)/rtl COUNTER_DIR=$(ECO_RTL_DIR)/counter_race || status=1; \
 	$(MAKE) scheduler-class SCHEDULER_RTL_DIR=$(ECO_RTL_DIR)/rtl SCHEDULER_DIR=$(ECO_RTL_DIR)/scheduler_class || status=1; \
 	$(MAKE) fifo-cut FIFO_CUT_RTL_DIR=$(ECO_RTL_DIR)/rtl FIFO_CUT_DIR=$(ECO_RTL_DIR)/fifo_cut || status=1; \
+	$(MAKE) idle-markers IDLE_MARKERS_RTL_DIR=$(ECO_RTL_DIR)/rtl IDLE_MARKERS_DIR=$(ECO_RTL_DIR)/idle_markers || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
