@@ -258,14 +258,18 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
      - The text says so.
      - the specification, section Clocks and modes
 
-The testbench has two known weaknesses. The R6 path that drops the words of a cut segment
+The testbench has three known weaknesses. The R6 path that drops the words of a cut segment
 after the reset, up to the next first word, is not reached. At the minimum length of
 ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
 shorter pulse would reach it. The directed test ``make fifo-cut`` gives such pulses and reaches
-it (100 words of cut segments dropped after their resets, in its version of commit d29bac2).
+it (157 words of cut segments dropped after their resets, in its version of commit 935c0aa).
+The bench does not look at the markers while ``odu_valid`` is low, which the interface
+specification, section ODU words, asks to be low. The FIFO cut test reports them on a line of
+its own, which ``make idle-markers`` judges, and the frozen RTL fails it: the last word's
+markers stay on the pins after it is taken. The fix is ``eco/odu_idle_markers.patch``.
 The bench's reference model also counts a packet whose label only a disabled flow holds as a
-disabled-flow drop, as the frozen RTL does and the interface
-specification does not, and its scoreboard checks the unknown-label count (counter 6) only as
+disabled-flow drop, as the frozen RTL does and the interface specification does not, and its
+scoreboard checks the unknown-label count (counter 6) only as
 at least the model's count and the disabled-flow count (counter 7) only in its sum with
 counter 6. The bench therefore passes both on the frozen RTL and with the drop-counter patch,
 and only the directed test ``tests/counter_race_tb.sv`` tells the two drops apart on the

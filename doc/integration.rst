@@ -414,10 +414,10 @@ from the pin to its first synchronizer flops, counted without clock latency.
 The minimum lengths hold for glitches too. A ``rst_odu_n`` pulse must reset both sides of the
 egress FIFO together: the read side has to stay in reset until the write pointer's return to 0
 has crossed to ``clk_odu``. In the directed FIFO cut test (``make fifo-cut``) pulses of 2.8 to
-4.7 ns did so at the test's clock phases. In a trial with pulses of 1.9 ns three of thirteen
-cases failed, with stale words and a segment played twice at the east pins (run record Own
-checks after release 1.1, section FIFO cut test with frame starts and cut segments of packets
-in bursts).
+4.7 ns did so at the test's clock phases. In a trial with pulses of 1.9 ns four of thirteen
+cases failed, with stale words, a segment played twice at the east pins and the write pointer
+over 64 words ahead of the read pointer (run record Own checks after release 1.1, section
+Egress faults that passed the FIFO cut test).
 
 
 Port budgets
@@ -715,10 +715,25 @@ with frame starts and cut segments of packets in bursts). A synthesis
 of the patched copy changes the input cones of three registers of the sequence unit, about 21
 cells, so the ECO would be small. The released views still count as the frozen RTL does.
 
+The fix of the ODU markers while ``odu_valid`` is low (section Open) is ready as
+``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each
+gains a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies
+it with the other two and passes. It was not synthesized or timed, and the sign-off command's
+checks were not run on it (run record Own checks after release 1.1, section Egress faults that
+passed the FIFO cut test).
+
 
 Open
 ----
 
+* The ODU markers depart from the interface specification, section ODU words, while
+  ``odu_valid`` is low: the frozen RTL leaves ``odu_flow``, ``odu_sos``, ``odu_ais``,
+  ``odu_sof``, ``odu_sof_lane`` and ``odu_mfs`` of the last word on the pins after it is taken
+  and in the first cycle of a reset, where the specification asks for them low. In the FIFO cut
+  test 471 of the 1,453 ``clk_odu`` cycles with ``odu_valid`` low showed a marker. The mapper
+  must read the markers only with ``odu_valid`` high, as it reads ``odu_data``, until the fix
+  of section ECOs is taken. The check (``make idle-markers``, run by ``make signoff``) stands as
+  an open sign-off item, so the block is not signed off while it fails.
 * The drop counters depart from the interface specification (sections Registers and Where
   requests meet) in two cases. The directed test ``tests/counter_race_tb.sv``
   (``make counter-race``, run by ``make signoff``) fails 5 of its 9 cases on the frozen

@@ -1042,6 +1042,9 @@ database still rebuilds from its own commit:
 
 No change has been asked for since the release, so there is no ECO configuration yet. The
 fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``, with
-the bench's matching change as ``eco/bench_drop_counters.patch``. ``make eco-rtl`` applies both
-to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, reset and bench checks
-on them (run record Drop-counter RTL patch).
+the bench's matching change as ``eco/bench_drop_counters.patch``, and the fix of the ODU
+markers while ``odu_valid`` is low (the interface specification, section ODU words) as
+``eco/odu_idle_markers.patch``. ``make eco-rtl`` applies all three to copies of ``rtl/`` and
+``tb/`` and runs the drop-counter, scheduler, FIFO cut, idle-marker, reset and bench checks on
+them (run record Drop-counter RTL patch, and Own checks after release 1.1, section Egress
+faults that passed the FIFO cut test).

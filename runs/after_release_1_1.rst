@@ -596,3 +596,96 @@ With the length loops set to 2 cycles (1.9 ns) in a scratch copy, 3 of the 13 ca
 5: packet 131 played after packet 131``) and words of an earlier segment played where a later
 one was written, as in the section Egress FIFO cut test. The back-to-back reach line fails there
 too, since no cut segment of a packet was followed by a first word in the reset at that length.
+
+Egress faults that passed the FIFO cut test
+-------------------------------------------
+
+A probe planted thirteen more faults of the egress in scratch copies of the RTL and ran the
+version of commit 86328ba on each. Seven passed it with 45 of 45: ``odu_valid`` not cut in the
+first cycle of a read-side reset, the read side entering an ``rst_odu_n`` reset one ``clk_odu``
+cycle late, the sideband entry holding only bits 3:0 of the flow (the flows were 5 and 9), a
+cut counted twice when the write side's reset begins in a cycle without a word inside a
+segment, the room rule without the open segment rounded up (the FIFO then takes 66 words),
+the read side ignoring ``rst_pkt_n``, and the output markers without their reset. One more,
+the sideband entry read again on every read issue, changes nothing at the pins, since the room
+rule keeps an entry from being written again while its segment is read. The test missed them
+because it never looked at the pins inside a reset, its two flows shared four of the six flow
+bits, its pulses were timed for words in consecutive cycles, ``odu_ready`` was never low for
+long, and it never pulses ``rst_pkt_n``.
+
+The version of commit 935c0aa takes flows 21 and 42, which differ in every flow bit. No word
+may be taken at the third rising edge of ``clk_odu`` after ``rst_odu_n`` falls or later while
+it is low (the interface specification, section Resets, without the metastable cycle, which the
+simulator never shows). Four gap cases let the pin fall in the cycle of a payload read refused
+by a packet's write, so that the write side's reset begins two cycles later in the cycle
+without a word that the retry leaves, with pulses of 3, 4, 5 and 22 cycles (22 cycles, 20.7 ns,
+is the minimum length). Each case fails if its reset did not begin in such a cycle. With the
+packets apart, refused reads come only after a reset has emptied the FIFO, so each gap case
+first gives a 5-cycle pulse, repeated up to 20 times until a refused read follows. A stall case
+holds ``odu_ready`` low ten times for 100 to 217 cycles, so that the FIFO fills with segments
+of packets. It wants the FIFO to have held at least 56 words, and at every ``clk_pkt`` cycle,
+once neither side has been in reset for 8 cycles, the write pointer may be at most 64 words
+ahead of the read pointer. On commit 935c0aa in the working checkout::
+
+    PASS gap_length_22: 2 cut (2 of packets), 0 of their words after the reset, 0 first words in the reset after a cut, 21 segments played after it
+    PASS ready_low: the FIFO held up to 64 words, 149 segments played
+    PASS reach: 157 words of cut segments arrived after their resets
+    PASS reach_real: 15 segments of packets had words after their resets, of 40 cut segments of packets
+    PASS reach_back_to_back: 16 first words came in a reset right after a cut segment, 5 of them after a cut segment of a packet
+    PASS reach_skid: 15 of 67 read-side resets met words in the skid buffer
+    PASS reach_markers: 367 segments played with a frame start (52 of them AIS), 80 with a multiframe start
+    PASS end: 256 free segments, 7218 of 7394 segments written whole played (6266 of them AIS), 0 more from before a reset, at 84.2 us
+    idle markers: FAIL, 471 of 1453 cycles with odu_valid low showed a marker, 406 of them out of any reset, first at 756.961 ns flow 21, sos 0, ais 0, sof 0, lane 0, mfs 0
+    fifo cut: 50 passed, 0 failed
+
+A second run gave the same result lines. Every fault of the two sections above and five of the
+probe's fail the new version:
+
+===================================================================  ====================
+fault                                                                result
+===================================================================  ====================
+the eight faults of the section Egress FIFO cut test                 from 6 passed, 44
+                                                                     failed to 37 passed,
+                                                                     13 failed
+the six frame-marker faults of the section above                     from 11 passed, 39
+                                                                     failed to 33 passed,
+                                                                     17 failed
+``odu_valid`` not cut in the first cycle of a read-side reset        12 passed, 38 failed
+the read side entering an ``rst_odu_n`` reset one cycle late         12 passed, 38 failed
+the sideband entry holding only bits 3:0 of the flow                 5 passed, 45 failed
+a cut counted twice when the reset begins in a cycle without a word  46 passed, 4 failed
+the room rule without the open segment rounded up                    48 passed, 2 failed
+the output markers without their reset                               50 passed, 0 failed
+the read side ignoring ``rst_pkt_n``                                 50 passed, 0 failed
+===================================================================  ====================
+
+Their first errors, in the order of the table from the third row: ``odu_valid high at rising
+edge 3 of clk_odu after rst_odu_n fell, and the word is taken`` for both of the first two,
+``word 0 of a segment of flow 5 is not word 0 of its packet 100``, ``FAIL gap_length_22,
+counter 14 moved 3 for 2 cut segments`` in all four gap cases, and ``the FIFO holds 65 words,
+over its 64``. The overfilled FIFO showed no wrong word at the pins, only the occupancy check
+caught it. The output markers without their reset pass the cut cases, since the markers are
+judged only with ``odu_valid`` high there; their idle-marker line counts 1,453 of 1,453
+cycles. The read side ignoring ``rst_pkt_n`` is outside the test, which never pulses that
+pin; ``make bench-assert`` on the same copy failed its ``reset_alone`` run with ``odu_valid
+high while the egress FIFO is in reset`` and passed the other eleven.
+
+The probe also found the frozen RTL's markers set while ``odu_valid`` is low. The output
+register keeps the last word's flow and markers after the word is taken, and in the first
+cycle of a reset, while ``odu_valid`` is already cut. The interface specification, section
+ODU words, asks for the markers low then. The test counts every ``clk_odu`` cycle with
+``odu_valid`` low on its own line (above: 471 of 1,453, 406 of them outside any reset, the first
+with flow 21 on the pins), which does not decide its cases, and ``make idle-markers`` judges
+that line. It fails on the frozen RTL and stands in ``signoff/pending``. The fix,
+``eco/odu_idle_markers.patch``, ANDs the six marker outputs with ``odu_valid``. ``make eco-rtl``
+with it and the two drop-counter patches passed: ``counter race: 9 passed, 0 failed``,
+``scheduler class: 4 passed, 0 failed``, ``fifo cut: 50 passed, 0 failed``, ``idle markers:
+PASS, 0 of 1453 cycles with odu_valid low showed a marker``, the four-state reset check (12 of
+12 for each of 8 seeds) and the twelve bench runs with assertions. The patch was not
+synthesized or timed, and the sign-off command's checks were not run on it.
+
+With the length loops set to 2 cycles (1.9 ns) in a scratch copy of this version, 4 of its 13
+short-pulse cases fail (``word_3``, ``word_7`` and ``word_8`` of the slow phase and
+``burst_packet_word_6``), with a packet played after a later one of its flow (``flow 21:
+packet 131 played after packet 132``) and the write pointer 123 words ahead of the read
+pointer, which the occupancy check reports as ``the FIFO holds 123 words, over its 64``.
