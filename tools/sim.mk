@@ -207,13 +207,15 @@ BENCH_MODELS = -v $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 # Every run of design.json's bench with its own plusarg and the sign-off clock period last. A run passes
 # only if the simulator ends with 0, no assertion failed and the bench printed the run's end and its pass
 # line. The bench runs a plusarg it can't read as its default run, so each must name its run.
-BENCH_RUN_COUNT := 12
+# BENCH_RUN_LIST and BENCH_RUN_COUNT may name other runs of a patched bench copy.
+BENCH_RUN_LIST ?= $(BENCH_RUNS)
+BENCH_RUN_COUNT ?= 12
 bench-assert:
 	$(call kit_copies,$(BENCH_DIR))
-	@test $(words $(BENCH_RUNS)) -eq $(BENCH_RUN_COUNT) || \
-	  { echo "bench-assert: $(words $(BENCH_RUNS)) bench runs listed, not $(BENCH_RUN_COUNT)"; exit 1; }
+	@test $(words $(BENCH_RUN_LIST)) -eq $(BENCH_RUN_COUNT) || \
+	  { echo "bench-assert: $(words $(BENCH_RUN_LIST)) bench runs listed, not $(BENCH_RUN_COUNT)"; exit 1; }
 	@status=0; \
-	for plusarg in $(BENCH_RUNS); do \
+	for plusarg in $(BENCH_RUN_LIST); do \
 	  case $$plusarg in +test=?*) ;; *) echo "bench-assert: $$plusarg names no run"; status=1; continue;; esac; \
 	  name=$${plusarg#+test=}; log=$(BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
