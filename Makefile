@@ -232,17 +232,36 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) fifo-cut || status=1; \
 	$(MAKE) idle-markers || status=1; \
 	$(MAKE) bench-assert || status=1; \
+	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \
 	exit $$status
 
+# Bench runs added after the release, as a patch in eco/ on a copy of tb/, on the frozen RTL (or on
+# BENCH_MORE_RTL_DIR). Each must pass as the twelve runs of the sign-off bench do.
+BENCH_MORE_DIR ?= build/bench_more
+BENCH_MORE_RTL_DIR ?= rtl
+BENCH_MORE_PATCHES := eco/bench_more_runs.patch
+
+.PHONY: bench-more
+bench-more:
+	rm -rf $(BENCH_MORE_DIR)/tb
+	mkdir -p $(BENCH_MORE_DIR)
+	cp -r tb $(BENCH_MORE_DIR)
+	for file in $(abspath $(BENCH_MORE_PATCHES)); do \
+	  patch -p1 -d $(BENCH_MORE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+	done
+	$(MAKE) bench-assert BENCH_RTL_DIR=$(BENCH_MORE_RTL_DIR) BENCH_TB_DIR=$(BENCH_MORE_DIR)/tb \
+	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2
+
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
 # simulator's checks of the RTL on those copies. A hunk whose context does not match in full stops the
 # target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
-ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch
+ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
+  eco/bench_more_runs.patch
 
 .PHONY: eco-rtl
 eco-rtl:
@@ -260,6 +279,8 @@ eco-rtl:
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
+	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
+	  BENCH_DIR=$(ECO_RTL_DIR)/bench_more BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2 || status=1; \
 	exit $$status
 
 # CI: the bench with coverage and mutants, the flow through global placement with its checks,
