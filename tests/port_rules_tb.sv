@@ -1,0 +1,605 @@
+// Rules of the west and north ports that the testbench's runs do not reach, one case each, against the
+// interface specification:
+// - Packet format and Control word: pkt_tkeep bits other than bit 15 low on the header and on payload
+//   words, control word bits 31, 29 and 28 set alone, and a gap in pkt_tvalid after the header and after
+//   words 2 and 3. Each such packet must be counted as received and malformed only, and must not be
+//   played; its well-formed copy must then be accepted and played.
+// - Registers: an access that ends with apb_pslverr returns read data 0, also where the register holds
+//   a value other than 0, and also while the packet side is in reset; an address with apb_paddr[1:0] not
+//   zero is refused; counters are not cleared by a read, saturate, and a flow's counters keep their
+//   values while it is disabled and are cleared by its enable; two enabled flows with one label leave
+//   the packets to the lower-numbered one; R is counted only for accepted packets; FLOW_STATUS shows a
+//   span of 16; an enable is refused while the flow is still being flushed.
+// - Resets: pkt_tready stays high during rst_odu_n alone, rises at most three clk_pkt cycles after
+//   rst_pkt_n rises, and is never high while the packet receiver is in reset.
+//
+// Apart from the cases, the line "count at tlast" reports whether counter 0 takes a packet without
+// pkt_tlast on word 4 at its pkt_tlast, as section Global counters says ("one at every pkt_tlast of
+// any shape"), by reading it while such a packet waits after its word 4. It does not decide the cases'
+// result; make tlast-count judges it.
+
+module port_rules_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_COUNTER = 12'h040;
+  localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
+  localparam logic [11:0] ADDRESS_FLOW_STATUS = 12'h600;
+  localparam logic [11:0] ADDRESS_PLAYED = 12'hA00;
+  localparam logic [31:0] ID_VALUE = 32'h4D48_0001;
+  localparam int COUNTERS = 16;
+  localparam logic [11:0] UNALIGNED [4] = '{12'h006, 12'h402, 12'h602, 12'hA01};
+  localparam int EV_RECEIVED = 0;
+  localparam int EV_ACCEPTED = 1;
+  localparam int EV_DUPLICATE = 2;
+  localparam int EV_LATE = 3;
+  localparam int EV_MALFORMED = 8;
+  localparam int EV_REMOTE = 11;
+  localparam int EV_PLAYED = 12;
+
+  logic         clk_pkt = 1'b0;
+  logic         clk_odu = 1'b0;
+  logic         pclk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_pkt_n = 1'b0;
+  logic         rst_odu_n = 1'b0;
+  logic         presetn = 1'b0;
+  logic [255:0] pkt_tdata = '0;
+  logic [31:0]  pkt_tkeep = '0;
+  logic         pkt_tvalid = 1'b0;
+  logic         pkt_tlast = 1'b0;
+  logic         pkt_tready;
+  logic [127:0] odu_data;
+  logic         odu_valid;
+  logic         odu_ready = 1'b1;
+  logic [5:0]   odu_flow;
+  logic         odu_sos;
+  logic         odu_ais;
+  logic         odu_sof;
+  logic [3:0]   odu_sof_lane;
+  logic         odu_mfs;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  minehead_iwf dut (
+    .clk_pkt      (clk_pkt),
+    .rst_pkt_n    (rst_pkt_n),
+    .pkt_tdata    (pkt_tdata),
+    .pkt_tkeep    (pkt_tkeep),
+    .pkt_tvalid   (pkt_tvalid),
+    .pkt_tlast    (pkt_tlast),
+    .pkt_tready   (pkt_tready),
+    .clk_odu      (clk_odu),
+    .rst_odu_n    (rst_odu_n),
+    .odu_data     (odu_data),
+    .odu_valid    (odu_valid),
+    .odu_ready    (odu_ready),
+    .odu_flow     (odu_flow),
+    .odu_sos      (odu_sos),
+    .odu_ais      (odu_ais),
+    .odu_sof      (odu_sof),
+    .odu_sof_lane (odu_sof_lane),
+    .odu_mfs      (odu_mfs),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_clk     (scan_clk),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  // Clocks at the specification's periods: clk_pkt 0.941 ns, clk_odu 1.111 ns, pclk 10 ns
+  initial begin
+    #0.5;
+    forever begin
+      clk_pkt = 1'b1;
+      #0.470;
+      clk_pkt = 1'b0;
+      #0.471;
+    end
+  end
+
+  initial begin
+    #0.925;
+    forever begin
+      clk_odu = 1'b1;
+      #0.556;
+      clk_odu = 1'b0;
+      #0.555;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      pclk = 1'b1;
+      #5;
+      pclk = 1'b0;
+      #5;
+    end
+  end
+
+  // Cycle n of clk_pkt runs from rising edge n to rising edge n + 1
+  int cycle = -1;
+
+  always @(posedge clk_pkt) begin
+    cycle = cycle + 1;
+  end
+
+  // Segments taken at the east pins, by flow
+  int played [64];
+
+  initial begin
+    foreach (played[f]) begin
+      played[f] = 0;
+    end
+  end
+
+  always @(posedge clk_odu) begin
+    if (odu_valid === 1'b1 && odu_ready === 1'b1 && odu_sos === 1'b1) begin
+      played[odu_flow]++;
+    end
+  end
+
+  // pkt_tready must never be high while the receiver behind it is in reset
+  int ready_in_reset = 0;
+
+  always @(negedge clk_pkt) begin
+    if (pkt_tready === 1'b1 && dut.u_receiver.reset === 1'b1) begin
+      ready_in_reset++;
+    end
+  end
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;  // errors outside the cases' own checks: a failed APB access or pkt_tready low
+
+  function automatic void judge(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", what);
+    end
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endfunction
+
+  function automatic void error(input string text);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // APB master, driving 1 ns after the rising edge of pclk
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic slave_error);
+    int waited;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        error($sformatf("APB access to %03h never ends", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    slave_error = apb_pslverr;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic slave_error;
+    apb_access(1'b1, address, data, ignored, slave_error);
+    if (slave_error !== 1'b0) begin
+      error($sformatf("write of %08h to %03h ends with pslverr %b", data, address, slave_error));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    logic slave_error;
+    apb_access(1'b0, address, '0, data, slave_error);
+    if (slave_error !== 1'b0) begin
+      error($sformatf("read of %03h ends with pslverr %b", address, slave_error));
+    end
+  endtask
+
+  function automatic logic [31:0] config_word(input bit enable, input int depth, input logic [19:0] label);
+    return {enable, 3'b000, 4'(depth), 4'b0000, label};
+  endfunction
+
+  function automatic logic [19:0] label_of(input int flow);
+    return 20'h2_0000 + 20'(flow * 977);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_pkt);
+  endtask
+
+  // One packet of `words` words (the header is word 0). keep_word and keep_value replace pkt_tkeep on one
+  // word, last_word carries pkt_tlast (the last word if negative), pkt_tvalid is low for gap_cycles after
+  // word gap_after, and control_high is control word bits 31:28.
+  task automatic send(input logic [19:0] label, input logic [15:0] number, input int words = 5,
+                      input int keep_word = -1, input logic [31:0] keep_value = '1, input int last_word = -1,
+                      input int gap_after = -1, input int gap_cycles = 0, input logic [3:0] control_high = 4'd0,
+                      input bit remote = 1'b0);
+    if (last_word < 0) begin
+      last_word = words - 1;
+    end
+    @(negedge clk_pkt);
+    for (int w = 0; w < words; w++) begin
+      if (pkt_tready !== 1'b1) begin
+        error($sformatf("pkt_tready low at word %0d of packet %0d", w, number));
+      end
+      pkt_tvalid = 1'b1;
+      pkt_tkeep = (w == keep_word) ? keep_value : '1;
+      pkt_tlast = (w == last_word);
+      if (w == 0) begin
+        pkt_tdata = '0;
+        pkt_tdata[255:236] = label;
+        pkt_tdata[223:220] = control_high;
+        pkt_tdata[218] = remote;
+        pkt_tdata[207:192] = number;
+      end
+      else begin
+        pkt_tdata = {8{8'(w), 8'h5A, number}};
+      end
+      @(negedge clk_pkt);
+      if (w == gap_after) begin
+        pkt_tvalid = 1'b0;
+        pkt_tlast = 1'b0;
+        repeat (gap_cycles) @(negedge clk_pkt);
+      end
+    end
+    pkt_tvalid = 1'b0;
+    pkt_tlast = 1'b0;
+    pkt_tkeep = '0;
+    pkt_tdata = '0;
+  endtask
+
+  // Global counters before and after a case
+  logic [31:0] counts_before [COUNTERS];
+  logic [31:0] counts_after [COUNTERS];
+
+  task automatic read_counters(output logic [31:0] value [COUNTERS]);
+    for (int n = 0; n < COUNTERS; n++) begin
+      register_read(ADDRESS_COUNTER + 12'(4 * n), value[n]);
+    end
+  endtask
+
+  function automatic string moved_text();
+    string text;
+    text = "";
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (counts_after[n] != counts_before[n]) begin
+        text = {text, $sformatf(" %0d%+0d", n, int'(counts_after[n] - counts_before[n]))};
+      end
+    end
+    return text == "" ? " none" : text;
+  endfunction
+
+  // The case passes if the counters moved by exactly the listed events, one per entry
+  task automatic judge_counters(input string what, input int events [$]);
+    int want [COUNTERS];
+    bit ok;
+    foreach (want[n]) begin
+      want[n] = 0;
+    end
+    foreach (events[i]) begin
+      want[events[i]]++;
+    end
+    read_counters(counts_after);
+    ok = 1;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (int'(counts_after[n] - counts_before[n]) != want[n]) begin
+        ok = 0;
+      end
+    end
+    judge(ok, $sformatf("%s: counters moved%s", what, moved_text()));
+    counts_before = counts_after;
+  endtask
+
+  // A malformed packet to flow 0 (enabled at depth 1, its base set), which must be counted as received
+  // and malformed only and not played, then its well-formed copy, which must be accepted and played
+  int next_number = 100;
+
+  task automatic malformed_case(input string what, input int keep_word = -1, input logic [31:0] keep_value = '1,
+                                input int gap_after = -1, input int gap_cycles = 0,
+                                input logic [3:0] control_high = 4'd0);
+    int played_before;
+    played_before = played[0];
+    send(label_of(0), 16'(next_number), 5, keep_word, keep_value, -1, gap_after, gap_cycles, control_high);
+    wait_cycles(60);
+    judge_counters({what, ", malformed"}, '{EV_RECEIVED, EV_MALFORMED});
+    judge(played[0] == played_before, $sformatf("%s: %0d segments played for it", what, played[0] - played_before));
+    send(label_of(0), 16'(next_number));
+    wait_cycles(80);
+    judge_counters({what, ", then its well-formed copy"}, '{EV_RECEIVED, EV_ACCEPTED, EV_PLAYED});
+    judge(played[0] == played_before + 1, $sformatf("%s: %0d segments played for its well-formed copy", what,
+                                                    played[0] - played_before));
+    next_number++;
+  endtask
+
+  // Line "count at tlast"
+  string tlast_line = "";
+
+  initial begin
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic slave_error;
+    int pin_cycle;
+    int rise_cycle;
+    int played_before;
+    $assertoff(0, dut);
+    #100;
+    rst_pkt_n = 1'b1;
+    rst_odu_n = 1'b1;
+    presetn = 1'b1;
+    $asserton(0, dut);
+    wait_cycles(100);
+
+    read_counters(counts_before);
+    register_write(ADDRESS_CONFIG, config_word(1'b1, 1, label_of(0)));
+    send(label_of(0), 16'(next_number));
+    wait_cycles(80);
+    judge_counters("first packet of flow 0", '{EV_RECEIVED, EV_ACCEPTED, EV_PLAYED});
+    next_number++;
+
+    // Packet format: shapes that the testbench's malformed run does not send
+    malformed_case("pkt_tkeep bit 31 low on the header", 0, 32'h7FFF_FFFF);
+    malformed_case("pkt_tkeep bit 0 low on word 2", 2, 32'hFFFF_FFFE);
+    malformed_case("pkt_tkeep bit 24 low on word 4", 4, 32'hFEFF_FFFF);
+    malformed_case("control word bit 31 set", -1, '1, -1, 0, 4'b1000);
+    malformed_case("control word bit 29 set", -1, '1, -1, 0, 4'b0010);
+    malformed_case("control word bit 28 set", -1, '1, -1, 0, 4'b0001);
+    malformed_case("pkt_tvalid low 1 cycle after the header", -1, '1, 0, 1);
+    malformed_case("pkt_tvalid low 3 cycles after word 2", -1, '1, 2, 3);
+    malformed_case("pkt_tvalid low 1 cycle after word 3", -1, '1, 3, 1);
+
+    // A packet of six words, pkt_tvalid low for 600 cycles after word 4: counter 0 is read 120 cycles
+    // into the wait (line "count at tlast"), and the packet is counted as received and malformed once
+    fork
+      send(label_of(0), 16'(next_number), 6, -1, '1, -1, 4, 600);
+      begin
+        wait_cycles(120);
+        register_read(ADDRESS_COUNTER + 12'(4 * EV_RECEIVED), data);
+        tlast_line = $sformatf("%s, counter 0 read %0d while the packet waited after its word 4, %0d before the packet",
+                               data == counts_before[EV_RECEIVED] ? "PASS" : "FAIL", data, counts_before[EV_RECEIVED]);
+      end
+    join
+    wait_cycles(60);
+    judge_counters("six words with a wait after word 4, after its pkt_tlast", '{EV_RECEIVED, EV_MALFORMED});
+
+    // Refused accesses return read data 0, where the register holds a value other than 0
+    register_read(ADDRESS_COUNTER, kept);
+    apb_access(1'b1, ADDRESS_COUNTER, 32'h1, data, slave_error);
+    judge(slave_error === 1'b1 && data === 32'd0 && kept != 0,
+          $sformatf("write to COUNTER[0] (%0d): pslverr %b, read data %08h", kept, slave_error, data));
+    apb_access(1'b1, ADDRESS_STATUS, 32'h1, data, slave_error);
+    judge(slave_error === 1'b1 && data === 32'd0, $sformatf("write to STATUS: pslverr %b, read data %08h",
+                                                            slave_error, data));
+    apb_access(1'b1, ADDRESS_FLOW_STATUS, 32'h1, data, slave_error);
+    judge(slave_error === 1'b1 && data === 32'd0, $sformatf("write to FLOW_STATUS[0]: pslverr %b, read data %08h",
+                                                            slave_error, data));
+    apb_access(1'b1, ADDRESS_PLAYED, 32'h1, data, slave_error);
+    judge(slave_error === 1'b1 && data === 32'd0, $sformatf("write to FLOW_PLAYED[0]: pslverr %b, read data %08h",
+                                                            slave_error, data));
+    apb_access(1'b1, ADDRESS_CONFIG, config_word(1'b1, 2, label_of(0)), data, slave_error);
+    judge(slave_error === 1'b1 && data === 32'd0, $sformatf("enable of the enabled flow 0: pslverr %b, read data %08h",
+                                                            slave_error, data));
+    foreach (UNALIGNED[i]) begin
+      apb_access(1'b0, UNALIGNED[i], 32'h0, data, slave_error);
+      judge(slave_error === 1'b1 && data === 32'd0, $sformatf("read of the unaligned address %03h: pslverr %b, read data %08h",
+                                                              UNALIGNED[i], slave_error, data));
+    end
+
+    // Counters are never cleared by a read
+    register_read(ADDRESS_COUNTER, data);
+    register_read(ADDRESS_COUNTER, kept);
+    judge(data == kept && data != 0, $sformatf("COUNTER[0] read twice: %0d, then %0d", data, kept));
+
+    // A flow's counters keep their values while it is disabled and are cleared by its enable, which
+    // leaves it without a base until its first packet
+    register_read(ADDRESS_PLAYED, kept);
+    judge(kept == played[0], $sformatf("FLOW_PLAYED[0] %0d, %0d segments of flow 0 taken", kept, played[0]));
+    register_write(ADDRESS_CONFIG, config_word(1'b0, 1, label_of(0)));
+    wait_cycles(200);
+    register_read(ADDRESS_PLAYED, data);
+    judge(data == kept, $sformatf("FLOW_PLAYED[0] of the disabled flow: %0d, %0d before the disable", data, kept));
+    register_write(ADDRESS_CONFIG, config_word(1'b1, 1, label_of(0)));
+    register_read(ADDRESS_PLAYED, data);
+    judge(data == 0, $sformatf("FLOW_PLAYED[0] after the enable: %0d", data));
+    register_read(ADDRESS_FLOW_STATUS, data);
+    judge(data[24] == 1'b0, $sformatf("FLOW_STATUS[0] after the enable: %08h, started %b", data, data[24]));
+    read_counters(counts_before);
+    send(label_of(0), 16'd40000);
+    wait_cycles(80);
+    judge_counters("first packet after the enable, far from the old base", '{EV_RECEIVED, EV_ACCEPTED, EV_PLAYED});
+
+    // Two enabled flows with one label: the lower-numbered one gets the packets
+    register_write(ADDRESS_CONFIG + 12'(4 * 3), config_word(1'b1, 1, label_of(9)));
+    register_write(ADDRESS_CONFIG + 12'(4 * 2), config_word(1'b1, 1, label_of(9)));
+    send(label_of(9), 16'd5);
+    wait_cycles(80);
+    judge(played[2] == 1 && played[3] == 0, $sformatf("one label on flows 2 and 3: flow 2 played %0d, flow 3 %0d",
+                                                      played[2], played[3]));
+    read_counters(counts_before);
+
+    // R is counted only for accepted packets
+    send(label_of(9), 16'd6, 5, -1, '1, -1, -1, 0, 4'd0, 1'b1);
+    wait_cycles(60);
+    judge_counters("accepted packet with R", '{EV_RECEIVED, EV_ACCEPTED, EV_REMOTE, EV_PLAYED});
+    send(label_of(9), 16'd6, 5, -1, '1, -1, -1, 0, 4'd0, 1'b1);
+    wait_cycles(60);
+    judge_counters("late packet with R", '{EV_RECEIVED, EV_LATE});
+    send(label_of(9), 16'd7, 5, -1, '1, -1, -1, 0, 4'd0, 1'b1);
+    send(label_of(9), 16'd7, 5, -1, '1, -1, -1, 0, 4'd0, 1'b1);
+    wait_cycles(60);
+    judge_counters("packet with R and its duplicate right behind it",
+                   '{EV_RECEIVED, EV_RECEIVED, EV_ACCEPTED, EV_DUPLICATE, EV_REMOTE, EV_PLAYED});
+
+    // A malformed packet of an unknown label (pkt_tlast on word 2) is counted as received and malformed
+    // only
+    send(20'hEEEEE, 16'd3, 3);
+    wait_cycles(60);
+    judge_counters("malformed packet of an unknown label", '{EV_RECEIVED, EV_MALFORMED});
+
+    // Counters saturate: counter 0 set to FFFFFFFE in the register file, then three packets
+    force dut.u_registers.global_count[0] = 32'hFFFF_FFFE;
+    wait_cycles(1);
+    release dut.u_registers.global_count[0];
+    send(20'hEEEEE, 16'd3);
+    send(20'hEEEEE, 16'd4);
+    send(20'hEEEEE, 16'd5);
+    wait_cycles(60);
+    register_read(ADDRESS_COUNTER, data);
+    judge(data == 32'hFFFF_FFFF, $sformatf("COUNTER[0] after three packets from FFFFFFFE: %08h", data));
+
+    // rst_odu_n alone leaves pkt_tready high
+    rst_odu_n = 1'b0;
+    wait_cycles(10);
+    judge(pkt_tready === 1'b1, $sformatf("pkt_tready during rst_odu_n alone: %b", pkt_tready));
+    rst_odu_n = 1'b1;
+    wait_cycles(100);
+
+    // A full window with the egress stopped: flow 5 at depth 15 takes numbers 0 to 23, and FLOW_STATUS
+    // shows the span of the accepted numbers from its base, at most 16
+    odu_ready = 1'b0;
+    register_write(ADDRESS_CONFIG + 12'(4 * 5), config_word(1'b1, 15, label_of(5)));
+    for (int i = 0; i < 24; i++) begin
+      send(label_of(5), 16'(i));
+      wait_cycles(30);
+    end
+    wait_cycles(200);
+    register_read(ADDRESS_FLOW_STATUS + 12'(4 * 5), data);
+    judge(int'(data[20:16]) == ((24 - int'(data[15:0]) > 16) ? 16 : 24 - int'(data[15:0])) && data[20:16] == 5'd16 &&
+          data[24] == 1'b1, $sformatf("FLOW_STATUS[5] with the window full: %08h, base %0d, span %0d", data,
+                                      data[15:0], data[20:16]));
+    odu_ready = 1'b1;
+    wait_cycles(400);
+
+    // An enable is refused while the flow is still being flushed. Flow 6 holds segments at depth 15, and
+    // a stream of short packets of an unknown label holds its flush walk back; every enable between two
+    // reads of FLOW_STATUS that both show flushing must be refused.
+    register_write(ADDRESS_CONFIG + 12'(4 * 6), config_word(1'b1, 15, label_of(6)));
+    for (int i = 0; i < 5; i++) begin
+      send(label_of(6), 16'(i));
+    end
+    wait_cycles(50);
+    begin
+      bit stream_on;
+      bit seen_flushing;
+      bit refused_all;
+      stream_on = 1;
+      fork
+        while (stream_on) begin
+          send(20'hABCDE, 16'd1, 2);
+        end
+      join_none
+      register_write(ADDRESS_CONFIG + 12'(4 * 6), config_word(1'b0, 15, label_of(6)));
+      seen_flushing = 0;
+      refused_all = 1;
+      for (int r = 0; r < 6; r++) begin
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        register_read(ADDRESS_FLOW_STATUS + 12'(4 * 6), status_before);
+        apb_access(1'b1, ADDRESS_CONFIG + 12'(4 * 6), config_word(1'b1, 15, label_of(6)), data, slave_error);
+        register_read(ADDRESS_FLOW_STATUS + 12'(4 * 6), status_after);
+        if (status_before[26] && status_after[26]) begin
+          seen_flushing = 1;
+          if (slave_error !== 1'b1) begin
+            refused_all = 0;
+          end
+        end
+        if (slave_error === 1'b0) begin
+          break;
+        end
+      end
+      stream_on = 0;
+      judge(seen_flushing && refused_all, $sformatf("enables while flow 6 is flushed: flushing seen %b, all refused %b",
+                                                    seen_flushing, refused_all));
+      wait fork;
+    end
+    wait_cycles(200);
+
+    // A refusal while the packet side is in reset returns read data 0, after a read that returned more
+    register_read(ADDRESS_ID, kept);
+    rst_pkt_n = 1'b0;
+    #40;
+    apb_access(1'b0, ADDRESS_ID, 32'd0, data, slave_error);
+    judge(kept == ID_VALUE && slave_error === 1'b1 && data === 32'd0,
+          $sformatf("read of ID during rst_pkt_n: pslverr %b, read data %08h", slave_error, data));
+    rst_pkt_n = 1'b1;
+    wait_cycles(200);
+
+    // pkt_tready around rst_pkt_n: high again at most three cycles after the pin rises, and never high
+    // while the receiver is in reset
+    @(negedge clk_pkt);
+    rst_pkt_n = 1'b0;
+    #60;
+    @(negedge clk_pkt);
+    pin_cycle = cycle;
+    rst_pkt_n = 1'b1;
+    rise_cycle = -1;
+    for (int k = 0; k < 10 && rise_cycle < 0; k++) begin
+      @(negedge clk_pkt);
+      if (pkt_tready === 1'b1) begin
+        rise_cycle = cycle;
+      end
+    end
+    judge(rise_cycle >= 0 && rise_cycle - pin_cycle <= 3, $sformatf("pkt_tready high %0d cycles after rst_pkt_n rose",
+                                                                    rise_cycle - pin_cycle));
+    wait_cycles(100);
+    judge(ready_in_reset == 0, $sformatf("pkt_tready high in %0d cycles with the receiver in reset", ready_in_reset));
+
+    judge(errors == 0, $sformatf("%0d APB or pkt_tready errors outside the cases", errors));
+    $display("count at tlast: %s", tlast_line == "" ? "FAIL, counter 0 was not read" : tlast_line);
+    $display("port rules: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $error("%0d of %0d cases failed", failed, passed + failed);
+    end
+    $finish;
+  end
+
+  initial begin
+    #400us;
+    $fatal(1, "time-out at %0t", $realtime);
+  end
+
+endmodule
