@@ -13,7 +13,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers bench-assert bench-faults
+.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
+  bench-faults
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -186,6 +187,53 @@ idle-markers:
 	else \
 	  [ $$code -ne 124 ] || echo "idle-markers: time-out after $(FIFO_CUT_TIMEOUT) s"; \
 	  echo "idle-markers: failed; the simulator ended with $$code, $$lines idle marker lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Directed test of the west and north ports' rules. port-rules passes only if the simulator ends with 0
+# and the one result line counts every case passed; tlast-count runs it in a folder of its own and
+# judges only its line on when counter 0 takes a packet without pkt_tlast on word 4.
+PORT_RULES_DIR ?= build/port_rules
+PORT_RULES_RTL_DIR ?= rtl
+PORT_RULES_TIMEOUT ?= 60
+PORT_RULES_CASES := 66
+PORT_RULES_RTL = $(patsubst rtl/%,$(PORT_RULES_RTL_DIR)/%,$(RTL_FILES))
+TLAST_COUNT_DIR ?= build/tlast_count
+
+define port_rules_run
+	$(call kit_copies,$(1))
+	timeout $(PORT_RULES_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(1)/cache -f tests/port_rules.f \
+	  -v $(1)/fakeram7_256x256.v -v $(1)/fakeram7_256x32.v $(1)/cell_names.v \
+	  $(PORT_RULES_RTL) --top port_rules_tb --seed $(SIM_SEED) > $(1)/port_rules.log 2>&1; \
+	echo $$? > $(1)/port_rules.code
+endef
+
+port-rules:
+	@$(call port_rules_run,$(PORT_RULES_DIR))
+	@log=$(PORT_RULES_DIR)/port_rules.log; code=$$(cat $(PORT_RULES_DIR)/port_rules.code); \
+	results=$$(grep -c '^port rules: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^port rules: $(PORT_RULES_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^port rules:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^port rules:' $$log; \
+	  [ $$code -ne 124 ] || echo "port-rules: time-out after $(PORT_RULES_TIMEOUT) s"; \
+	  echo "port-rules: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+tlast-count:
+	@$(call port_rules_run,$(TLAST_COUNT_DIR))
+	@log=$(TLAST_COUNT_DIR)/port_rules.log; code=$$(cat $(TLAST_COUNT_DIR)/port_rules.code); \
+	lines=$$(grep -c '^count at tlast: ' $$log); \
+	grep '^count at tlast: \|^port rules:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^count at tlast: PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "tlast-count: time-out after $(PORT_RULES_TIMEOUT) s"; \
+	  echo "tlast-count: failed; the simulator ended with $$code, $$lines count lines in $$log"; \
 	  exit 1; \
 	fi
 
