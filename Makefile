@@ -231,6 +231,8 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) scheduler-class || status=1; \
 	$(MAKE) fifo-cut || status=1; \
 	$(MAKE) idle-markers || status=1; \
+	$(MAKE) port-rules || status=1; \
+	$(MAKE) tlast-count || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
@@ -261,7 +263,7 @@ bench-more:
 # target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
-  eco/bench_more_runs.patch
+  eco/bench_more_runs.patch eco/count_at_tlast.patch
 
 .PHONY: eco-rtl
 eco-rtl:
@@ -276,6 +278,8 @@ eco-rtl:
 	$(MAKE) scheduler-class SCHEDULER_RTL_DIR=$(ECO_RTL_DIR)/rtl SCHEDULER_DIR=$(ECO_RTL_DIR)/scheduler_class || status=1; \
 	$(MAKE) fifo-cut FIFO_CUT_RTL_DIR=$(ECO_RTL_DIR)/rtl FIFO_CUT_DIR=$(ECO_RTL_DIR)/fifo_cut || status=1; \
 	$(MAKE) idle-markers IDLE_MARKERS_RTL_DIR=$(ECO_RTL_DIR)/rtl IDLE_MARKERS_DIR=$(ECO_RTL_DIR)/idle_markers || status=1; \
+	$(MAKE) port-rules PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PORT_RULES_DIR=$(ECO_RTL_DIR)/port_rules || status=1; \
+	$(MAKE) tlast-count PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl TLAST_COUNT_DIR=$(ECO_RTL_DIR)/tlast_count || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
