@@ -258,7 +258,7 @@ times scan inputs in the layout flow were reviewed in the same way, on the relea
      - The text says so.
      - the specification, section Clocks and modes
 
-The testbench has three known weaknesses. The R6 path that drops the words of a cut segment
+The testbench has four known weaknesses. The R6 path that drops the words of a cut segment
 after the reset, up to the next first word, is not reached. At the minimum length of
 ``rst_odu_n`` the remaining words of a cut segment always fall inside the reset, so only a
 shorter pulse would reach it. The directed test ``make fifo-cut`` gives such pulses and reaches
@@ -267,6 +267,13 @@ The bench does not look at the markers while ``odu_valid`` is low, which the int
 specification, section ODU words, asks to be low. The FIFO cut test reports them on a line of
 its own, which ``make idle-markers`` judges, and the frozen RTL fails it: the last word's
 markers stay on the pins after it is taken. The fix is ``eco/odu_idle_markers.patch``.
+Planted faults found rules that no run reaches: malformed shapes other than the bench's
+(``pkt_tkeep`` bits other than bit 15, control word bits other than bit 30, any ``pkt_tvalid``
+gap), several register rules, and the frame and multiframe rules after a resynchronization or
+on a segment with L. The directed test ``make port-rules`` and the two bench runs of ``make
+bench-more``, added after the release, catch 19 such faults, and three still pass everything
+(run record Own checks after release 1.1, section Faults that passed the bench and every
+directed test).
 The bench's reference model also counts a packet whose label only a disabled flow holds as a
 disabled-flow drop, as the frozen RTL does and the interface specification does not, and its
 scoreboard checks the unknown-label count (counter 6) only as

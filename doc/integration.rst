@@ -722,6 +722,12 @@ it with the other two and passes. It was not synthesized or timed, and the sign-
 checks were not run on it (run record Own checks after release 1.1, section Egress faults that
 passed the FIFO cut test).
 
+The fix of counter 0 for a packet without ``pkt_tlast`` on word 4 (section Open) is ready as
+``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle
+after each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and passes. It was
+not synthesized or timed (run record Own checks after release 1.1, section Faults that passed
+the bench and every directed test).
+
 
 Open
 ----
@@ -734,6 +740,10 @@ Open
   must read the markers only with ``odu_valid`` high, as it reads ``odu_data``, until the fix
   of section ECOs is taken. The check (``make idle-markers``, run by ``make signoff``) stands as
   an open sign-off item, so the block is not signed off while it fails.
+* Counters 0 and 8 take a packet without ``pkt_tlast`` on word 4 at its word 4, where the
+  interface specification, section Global counters, counts one at every ``pkt_tlast``. Only a
+  read while such a packet waits for its ``pkt_tlast`` shows it, and the totals are the same.
+  The check (``make tlast-count``, run by ``make signoff``) stands as an open sign-off item.
 * The drop counters depart from the interface specification (sections Registers and Where
   requests meet) in two cases. The directed test ``tests/counter_race_tb.sv``
   (``make counter-race``, run by ``make signoff``) fails 5 of its 9 cases on the frozen

@@ -219,8 +219,8 @@ only. Word ``k`` (1 to 4) carries segment bytes ``32(k-1)`` to ``32k - 1``, the 
 them in bits 255:248. Packets may follow one another in consecutive cycles, and
 ``pkt_tvalid`` may be low between packets. A gap in ``pkt_tvalid`` inside a packet makes it
 malformed, and the receiver goes on counting its words until ``pkt_tlast``. The testbench
-sends the words of every packet in consecutive cycles, except in the malformed cases with
-such a gap.
+sends the words of every packet in consecutive cycles; the directed test of the ports' rules
+sends packets with such gaps.
 
 .. list-table:: Header word (big-endian fields)
    :header-rows: 1
@@ -369,7 +369,9 @@ where noted below.
      - ``FLOW_STATUS[f]``
      - RO
      - 0
-     - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 flushing, others 0
+     - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 flushing, others 0. While
+       started is 0, base has no meaning: after an enable it may still show the flow's
+       earlier base.
    * - 0x800 + 4f
      - ``FLOW_LOST[f]``
      - RO

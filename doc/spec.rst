@@ -963,8 +963,11 @@ twelve runs, selected with ``+test=NAME``, which together take under 40 seconds.
    * - ``backpressure``
      - ``odu_ready`` patterns
    * - ``malformed``
-     - every malformed shape, including a gap in ``pkt_tvalid``, before and after
-       acceptance (rollback)
+     - malformed shapes before and after acceptance (rollback): control word bit 30,
+       ``pkt_tkeep`` bit 15 low on each word, an early ``pkt_tlast`` on each word, and
+       packets of six and seven words. A gap in ``pkt_tvalid`` and the other ``pkt_tkeep``
+       and control word bits are cases of the directed test of the ports' rules, added
+       after the release
    * - ``mixed_rate``
      - the fast flow F of section Scheduler with every other flow but one at depth 4 (42 at
        44 flows) receiving synchronized bursts, with nothing lost, and then a steady delay
@@ -1044,7 +1047,12 @@ No change has been asked for since the release, so there is no ECO configuration
 fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``, with
 the bench's matching change as ``eco/bench_drop_counters.patch``, and the fix of the ODU
 markers while ``odu_valid`` is low (the interface specification, section ODU words) as
-``eco/odu_idle_markers.patch``. ``make eco-rtl`` applies all three to copies of ``rtl/`` and
-``tb/`` and runs the drop-counter, scheduler, FIFO cut, idle-marker, reset and bench checks on
-them (run record Drop-counter RTL patch, and Own checks after release 1.1, section Egress
-faults that passed the FIFO cut test).
+``eco/odu_idle_markers.patch``, and the fix of counter 0 for a packet without ``pkt_tlast``
+on word 4 (the interface specification, section Global counters) as
+``eco/count_at_tlast.patch``. ``eco/bench_more_runs.patch`` adds the bench runs ``frames``
+and ``classes``, which ``make bench-more`` also runs on the frozen RTL. ``make eco-rtl``
+applies all five to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, FIFO
+cut, idle-marker, port rules, counter-0, reset and bench checks on them, the two added runs
+included (run record Drop-counter RTL patch, and Own checks after release 1.1, sections Egress
+faults that passed the FIFO cut test and Faults that passed the bench and every directed
+test).
