@@ -14,7 +14,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --bui
   --timescale 1ns/1ps
 
 .PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
-  bench-faults
+  bench-faults sequence-rules rollback-first walk-duplicate
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -236,6 +236,64 @@ tlast-count:
 	  echo "tlast-count: failed; the simulator ended with $$code, $$lines count lines in $$log"; \
 	  exit 1; \
 	fi
+
+# Directed test of the sequence window's rules. sequence-rules passes only if the simulator ends with 0
+# and the one result line counts every case passed; rollback-first and walk-duplicate run it in folders
+# of their own and each judges only its own line.
+SEQUENCE_RULES_DIR ?= build/sequence_rules
+SEQUENCE_RULES_RTL_DIR ?= rtl
+SEQUENCE_RULES_TIMEOUT ?= 60
+SEQUENCE_RULES_CASES := 23
+SEQUENCE_RULES_RTL = $(patsubst rtl/%,$(SEQUENCE_RULES_RTL_DIR)/%,$(RTL_FILES))
+ROLLBACK_FIRST_DIR ?= build/rollback_first
+WALK_DUPLICATE_DIR ?= build/walk_duplicate
+
+define sequence_rules_run
+	$(call kit_copies,$(1))
+	timeout $(SEQUENCE_RULES_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(1)/cache -f tests/sequence_rules.f \
+	  -v $(1)/fakeram7_256x256.v -v $(1)/fakeram7_256x32.v $(1)/cell_names.v \
+	  $(SEQUENCE_RULES_RTL) --top sequence_rules_tb --seed $(SIM_SEED) > $(1)/sequence_rules.log 2>&1; \
+	echo $$? > $(1)/sequence_rules.code
+endef
+
+# $(1) folder, $(2) the line's name, $(3) the target's name: the run must end with 0 and print the line
+# once, with PASS
+define sequence_line_judge
+	@log=$(1)/sequence_rules.log; code=$$(cat $(1)/sequence_rules.code); \
+	lines=$$(grep -c '^$(2): ' $$log); \
+	grep '^$(2): \|^sequence rules:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^$(2): PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "$(3): time-out after $(SEQUENCE_RULES_TIMEOUT) s"; \
+	  echo "$(3): failed; the simulator ended with $$code, $$lines such lines in $$log"; \
+	  exit 1; \
+	fi
+endef
+
+sequence-rules:
+	@$(call sequence_rules_run,$(SEQUENCE_RULES_DIR))
+	@log=$(SEQUENCE_RULES_DIR)/sequence_rules.log; code=$$(cat $(SEQUENCE_RULES_DIR)/sequence_rules.code); \
+	results=$$(grep -c '^sequence rules: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^sequence rules: $(SEQUENCE_RULES_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^sequence rules:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^sequence rules:' $$log; \
+	  [ $$code -ne 124 ] || echo "sequence-rules: time-out after $(SEQUENCE_RULES_TIMEOUT) s"; \
+	  echo "sequence-rules: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+rollback-first:
+	@$(call sequence_rules_run,$(ROLLBACK_FIRST_DIR))
+	$(call sequence_line_judge,$(ROLLBACK_FIRST_DIR),rollback first,rollback-first)
+
+walk-duplicate:
+	@$(call sequence_rules_run,$(WALK_DUPLICATE_DIR))
+	$(call sequence_line_judge,$(WALK_DUPLICATE_DIR),walk duplicate,walk-duplicate)
 
 # Bench with the RTL's assertions, in four states
 BENCH_DIR ?= build/bench_assert
