@@ -728,6 +728,11 @@ after each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and
 not synthesized or timed (run record Own checks after release 1.1, section Faults that passed
 the bench and every directed test).
 
+The fix of a rolled-back first packet (section Open) is ready as ``eco/rollback_first.patch``,
+which keeps the flow started. ``make eco-rtl`` applies it with the other patches and passes. It
+was not synthesized or timed (run record Own checks after release 1.1, section Sequence faults
+and two departures).
+
 
 Open
 ----
@@ -740,6 +745,15 @@ Open
   must read the markers only with ``odu_valid`` high, as it reads ``odu_data``, until the fix
   of section ECOs is taken. The check (``make idle-markers``, run by ``make signoff``) stands as
   an open sign-off item, so the block is not signed off while it fails.
+* A rolled-back first packet (one found malformed at its end) clears the flow's started flag,
+  where the minehead-iwf specification, section Rollback, leaves the flow started with its
+  base set. The flow's next packet is then a first packet again, and the numbers before it are
+  not played as AIS. The check (``make rollback-first``) stands as an open sign-off item.
+* A packet for a slot that still waits for the flush walk of a resynchronization is accepted
+  and counted as a misorder, where the specification, section Resynchronization, drops it as a
+  duplicate. No segment is lost, and the packet is played. The check (``make
+  walk-duplicate``) stands as an open sign-off item; whether the RTL or the specification
+  changes is open.
 * Counters 0 and 8 take a packet without ``pkt_tlast`` on word 4 at its word 4, where the
   interface specification, section Global counters, counts one at every ``pkt_tlast``. Only a
   read while such a packet waits for its ``pkt_tlast`` shows it, and the totals are the same.

@@ -1049,10 +1049,13 @@ the bench's matching change as ``eco/bench_drop_counters.patch``, and the fix of
 markers while ``odu_valid`` is low (the interface specification, section ODU words) as
 ``eco/odu_idle_markers.patch``, and the fix of counter 0 for a packet without ``pkt_tlast``
 on word 4 (the interface specification, section Global counters) as
-``eco/count_at_tlast.patch``. ``eco/bench_more_runs.patch`` adds the bench runs ``frames``
-and ``classes``, which ``make bench-more`` also runs on the frozen RTL. ``make eco-rtl``
-applies all five to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, FIFO
-cut, idle-marker, port rules, counter-0, reset and bench checks on them, the two added runs
-included (run record Drop-counter RTL patch, and Own checks after release 1.1, sections Egress
-faults that passed the FIFO cut test and Faults that passed the bench and every directed
-test).
+``eco/count_at_tlast.patch``, and the fix of a rolled-back first packet (section Rollback) as
+``eco/rollback_first.patch``. ``eco/bench_more_runs.patch`` adds the bench runs ``frames`` and
+``classes``, which ``make bench-more`` also runs on the frozen RTL. ``make eco-rtl`` applies
+all six to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, FIFO cut,
+idle-marker, port rules, counter-0, sequence rules, rollback, reset and bench checks on them,
+the two added runs included (run record Drop-counter RTL patch, and Own checks after release
+1.1, sections Egress faults that passed the FIFO cut test, Faults that passed the bench and
+every directed test, and Sequence faults and two departures). The RTL accepts a packet for a
+slot that still waits for the flush walk (section Resynchronization); no patch answers that
+yet.
