@@ -11,7 +11,18 @@
 //   the packets to the lower-numbered one; R is counted only for accepted packets; FLOW_STATUS shows a
 //   span of 16; an enable is refused while the flow is still being flushed.
 // - Resets: pkt_tready stays high during rst_odu_n alone, rises at most three clk_pkt cycles after
-//   rst_pkt_n rises, and is never high while the packet receiver is in reset.
+//   rst_pkt_n rises, and is never high while the packet receiver is in reset. A pin edge reaches the
+//   packet side after more than one and at most two clk_pkt cycles (the specification, section
+//   Resets). After rst_pkt_n an access ends with pslverr in the first pclk cycles or waits for the
+//   context clear; during it an access is refused with no wait state, and an access already waiting
+//   when the pin falls ends with pslverr during the reset and its write never takes effect.
+// - Modes: scan_out stays low with scan_mode low, and in test mode the APB slave runs on scan_clk, so
+//   an ID read timed on scan_clk with pclk stopped must end. rst_odu_n pulses of the minimum length
+//   end at phases across a clk_odu cycle.
+// - Inside the block, over the whole run: each synchronized reset changes only at a rising edge of its
+//   own clock, the FIFO pointers cross as Gray codes (at most one bit changes in a cycle outside a FIFO
+//   reset), the room flag is low while the write side is in reset, and the bridge's request reaches
+//   the register file exactly two clk_pkt edges after the bridge raises it.
 //
 // Apart from the cases, the line "count at tlast" reports whether counter 0 takes a packet without
 // pkt_tlast on word 4 at its pkt_tlast, as section Global counters says ("one at every pkt_tlast of
@@ -70,6 +81,9 @@ module port_rules_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic [15:0]  scan_out;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  bit           pclk_run = 1'b1;
 
   minehead_iwf dut (
     .clk_pkt      (clk_pkt),
@@ -102,8 +116,8 @@ module port_rules_tb;
     .apb_pslverr  (apb_pslverr),
     .scan_clk     (scan_clk),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
-    .scan_in      (16'd0),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 
@@ -131,11 +145,97 @@ module port_rules_tb;
   initial begin
     #1.3;
     forever begin
-      pclk = 1'b1;
+      pclk = pclk_run;
       #5;
       pclk = 1'b0;
       #5;
     end
+  end
+
+  // scan_clk at 100 MHz, out of phase with pclk
+  initial begin
+    #3.7;
+    forever begin
+      scan_clk = 1'b1;
+      #5;
+      scan_clk = 1'b0;
+      #5;
+    end
+  end
+
+  // Every synchronized reset changes only at a rising edge of its own clock
+  realtime pkt_edge = -1.0;
+  realtime odu_edge = -1.0;
+  realtime apb_edge = -1.0;
+  int reset_off_edge = 0;
+  string reset_off_text = "";
+
+  always @(posedge dut.clock_pkt) pkt_edge = $realtime;
+  always @(posedge dut.clock_odu) odu_edge = $realtime;
+  always @(posedge dut.clock_apb) apb_edge = $realtime;
+
+  function automatic void reset_edge(input string name, input realtime edge_time);
+    if ($realtime > 0.0 && $realtime != edge_time) begin
+      reset_off_edge++;
+      if (reset_off_text == "") reset_off_text = $sformatf("%s changed at %0.3f ns, its clock rose at %0.3f ns", name, $realtime, edge_time);
+    end
+  endfunction
+
+  always @(dut.reset_pkt) reset_edge("reset_pkt", pkt_edge);
+  always @(dut.reset_odu_pkt) reset_edge("reset_odu_pkt", pkt_edge);
+  always @(dut.reset_odu) reset_edge("reset_odu", odu_edge);
+  always @(dut.reset_pkt_odu) reset_edge("reset_pkt_odu", odu_edge);
+  always @(dut.reset_pkt_apb) reset_edge("reset_pkt_apb", apb_edge);
+  always @(dut.reset_apb) reset_edge("reset_apb", apb_edge);
+
+  // The FIFO pointers cross as Gray codes: one bit at most changes in a cycle outside a FIFO reset
+  int gray_jumps = 0;
+  string gray_text = "";
+  logic [6:0] write_gray_last = '0;
+  logic [6:0] read_gray_last = '0;
+  int write_gray_moves = 0;
+
+  always @(posedge clk_pkt) begin
+    #0.1;
+    if (dut.u_egress.u_write.fifo_reset === 1'b0 && $countones(dut.u_egress.write_gray ^ write_gray_last) > 1) begin
+      gray_jumps++;
+      if (gray_text == "") gray_text = $sformatf("write pointer %b after %b", dut.u_egress.write_gray, write_gray_last);
+    end
+    if (dut.u_egress.write_gray !== write_gray_last) write_gray_moves++;
+    write_gray_last = dut.u_egress.write_gray;
+  end
+
+  always @(posedge clk_odu) begin
+    #0.1;
+    if (dut.u_egress.u_read.fifo_reset === 1'b0 && $countones(dut.u_egress.read_gray ^ read_gray_last) > 1) begin
+      gray_jumps++;
+      if (gray_text == "") gray_text = $sformatf("read pointer %b after %b", dut.u_egress.read_gray, read_gray_last);
+    end
+    read_gray_last = dut.u_egress.read_gray;
+  end
+
+  // Observation only: the write side reports room, or the playout commits, while the read side is in reset
+  int room_in_read_reset = 0;
+  int commit_in_read_reset = 0;
+  int room_in_write_reset = 0;
+
+  always @(posedge clk_pkt) begin
+    if (dut.u_egress.segment_room === 1'b1 && dut.u_egress.u_read.fifo_reset === 1'b1) begin
+      room_in_read_reset++;
+    end
+    if (dut.u_playout.commit === 1'b1 && dut.u_egress.u_read.fifo_reset === 1'b1) commit_in_read_reset++;
+    if (dut.u_egress.segment_room === 1'b1 && dut.u_egress.u_write.fifo_reset === 1'b1) room_in_write_reset++;
+  end
+
+  // The bridge's request reaches the register file through exactly two clk_pkt flops
+  logic [2:0] request_history = '0;
+  int request_early = 0;
+
+  // Sampled at the edge, before the flops move: request_sync after edge N is bus_request before edge N - 1
+  always @(posedge dut.clock_pkt) begin
+    request_history = {request_history[1:0], dut.bus_request};
+    #0.1;
+    if (dut.u_registers.request_sync !== request_history[1] && $realtime > 100.0) request_early++;
   end
 
   // Cycle n of clk_pkt runs from rising edge n to rising edge n + 1
@@ -189,6 +289,9 @@ module port_rules_tb;
     $display("ERROR at %0.3f ns: %s", $realtime, text);
   endfunction
 
+  int last_waited;
+  realtime last_end;
+
   // APB master, driving 1 ns after the rising edge of pclk
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic slave_error);
@@ -217,6 +320,8 @@ module port_rules_tb;
     end
     read_data = apb_prdata;
     slave_error = apb_pslverr;
+    last_waited = waited;
+    last_end = $realtime;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -586,8 +691,179 @@ module port_rules_tb;
     judge(rise_cycle >= 0 && rise_cycle - pin_cycle <= 3, $sformatf("pkt_tready high %0d cycles after rst_pkt_n rose",
                                                                     rise_cycle - pin_cycle));
     wait_cycles(100);
-    judge(ready_in_reset == 0, $sformatf("pkt_tready high in %0d cycles with the receiver in reset", ready_in_reset));
 
+    // Reset, crossing and handshake rules
+    begin
+      realtime fall_time;
+      realtime rise_time;
+      int edges;
+      bit ready_at [4];
+      logic [31:0] status_word;
+
+      // A pin edge reaches the packet side's reset after more than one and at most two clk_pkt cycles
+      // (specification, section Resets): pkt_tready still high after the first rising edge, low after the second
+      @(posedge clk_pkt);
+      #0.3;
+      rst_pkt_n = 1'b0;
+      fall_time = $realtime;
+      #0.05;
+      ready_at[0] = pkt_tready;
+      for (int k = 1; k <= 3; k++) begin
+        @(posedge clk_pkt);
+        #0.1;
+        ready_at[k] = pkt_tready;
+      end
+      judge(ready_at[0] === 1'b1 && ready_at[1] === 1'b1 && ready_at[2] === 1'b0,
+            $sformatf("pkt_tready after rst_pkt_n falls, at the pin and after edges 1 to 3: %b %b %b %b",
+                      ready_at[0], ready_at[1], ready_at[2], ready_at[3]));
+      #60;
+      @(posedge clk_pkt);
+      #0.3;
+      rst_pkt_n = 1'b1;
+      for (int k = 1; k <= 3; k++) begin
+        @(posedge clk_pkt);
+        #0.1;
+        ready_at[k] = pkt_tready;
+      end
+      judge(ready_at[1] === 1'b0 && ready_at[2] === 1'b1,
+            $sformatf("pkt_tready after rst_pkt_n rises, after edges 1 to 3: %b %b %b", ready_at[1], ready_at[2],
+                      ready_at[3]));
+      wait_cycles(200);
+
+      // After rst_pkt_n an access either ends with pslverr in the first pclk cycles, or waits for the
+      // 64-cycle context clear (interface specification, sections Resets and Registers)
+      for (int k = 0; k <= 5; k++) begin
+        @(posedge clk_pkt);
+        rst_pkt_n = 1'b0;
+        #60;
+        rst_pkt_n = 1'b1;
+        rise_time = $realtime;
+        @(posedge pclk);
+        repeat (k) @(posedge pclk);
+        apb_access(1'b0, ADDRESS_ID, 32'd0, data, slave_error);
+        judge((slave_error === 1'b1 && k < 1) ||
+              (slave_error === 1'b0 && data === ID_VALUE && last_end - rise_time >= 64 * 0.941),
+              $sformatf("ID read set up after pclk edge %0d from rst_pkt_n rising: pslverr %b, data %08h, ends %0.1f ns after the pin",
+                        k + 2, slave_error, data, last_end - rise_time));
+        wait_cycles(200);
+      end
+
+      // An access while the packet side is in reset is refused at once, with no wait state
+      rst_pkt_n = 1'b0;
+      #40;
+      apb_access(1'b0, ADDRESS_ID, 32'd0, data, slave_error);
+      judge(slave_error === 1'b1 && last_waited == 0,
+            $sformatf("read of ID during rst_pkt_n: pslverr %b after %0d wait states", slave_error, last_waited));
+      #30;
+      rst_pkt_n = 1'b1;
+      wait_cycles(200);
+
+      // An access already waiting when rst_pkt_n falls ends with pslverr during the reset, and its
+      // enable never takes effect
+      fork
+        apb_access(1'b1, ADDRESS_CONFIG + 12'(4 * 9), config_word(1'b1, 2, label_of(9)), data, slave_error);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #1;
+          rst_pkt_n = 1'b0;
+          fall_time = $realtime;
+          #60;
+          rst_pkt_n = 1'b1;
+        end
+      join
+      judge(slave_error === 1'b1 && last_end - fall_time < 60.0,
+            $sformatf("enable waiting when rst_pkt_n fell: pslverr %b, ended %0.1f ns after the pin fell (pin low for 60 ns)",
+                      slave_error, last_end - fall_time));
+      wait_cycles(200);
+      register_read(ADDRESS_CONFIG + 12'(4 * 9), data);
+      judge(data[31] === 1'b0, $sformatf("flow 9 after an enable cut by rst_pkt_n: %08h", data));
+
+      // scan_out stays low in functional mode whatever scan_in does
+      begin
+        int scan_moves;
+        scan_moves = 0;
+        for (int k = 0; k < 20; k++) begin
+          scan_in = 16'($urandom);
+          #0.7;
+          if (scan_out !== 16'd0) scan_moves++;
+        end
+        scan_in = '0;
+        judge(scan_moves == 0, $sformatf("scan_out not low in %0d of 20 samples with scan_mode low", scan_moves));
+      end
+
+      // In test mode every tree runs on scan_clk, the APB slave included: with pclk stopped, an ID read
+      // timed on scan_clk must end
+      rst_pkt_n = 1'b0;
+      rst_odu_n = 1'b0;
+      presetn = 1'b0;
+      #20;
+      scan_mode = 1'b1;
+      pclk_run = 1'b0;
+      #200;
+      rst_pkt_n = 1'b1;
+      rst_odu_n = 1'b1;
+      presetn = 1'b1;
+      #300;
+      begin
+        int waited;
+        @(posedge scan_clk);
+        #1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ADDRESS_ID;
+        @(posedge scan_clk);
+        #1;
+        apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge scan_clk);
+          if (apb_pready === 1'b1 || waited > 200) break;
+          waited++;
+        end
+        data = apb_prdata;
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        judge(waited <= 200 && data === ID_VALUE, $sformatf("ID read on scan_clk with pclk stopped: %0d wait states, data %08h",
+                                                           waited, data));
+      end
+      rst_pkt_n = 1'b0;
+      rst_odu_n = 1'b0;
+      presetn = 1'b0;
+      #200;
+      scan_mode = 1'b0;
+      pclk_run = 1'b1;
+      #20;
+      rst_pkt_n = 1'b1;
+      rst_odu_n = 1'b1;
+      presetn = 1'b1;
+      #300;
+
+      // rst_odu_n at its minimum length, released at phases across a clk_odu cycle
+      for (int k = 0; k < 12; k++) begin
+        @(posedge clk_pkt);
+        #(0.1 * k);
+        rst_odu_n = 1'b0;
+        #20;
+        rst_odu_n = 1'b1;
+        wait_cycles(30);
+      end
+
+      // White-box checks over the whole run
+      judge(ready_in_reset == 0, $sformatf("pkt_tready high in %0d cycles with the receiver in reset", ready_in_reset));
+      judge(reset_off_edge == 0, $sformatf("synchronized resets off their clock's edge: %0d (%s)", reset_off_edge,
+                                           reset_off_text));
+      judge(gray_jumps == 0 && write_gray_moves > 100, $sformatf("FIFO pointers: %0d changes of more than one bit, %0d write pointer moves (%s)",
+                                                                 gray_jumps, write_gray_moves, gray_text));
+      judge(room_in_write_reset == 0, $sformatf("room flag high in %0d clk_pkt cycles with the write side in reset", room_in_write_reset));
+      judge(request_early == 0, $sformatf("request seen in clk_pkt other than two edges after the bridge: %0d cycles",
+                                          request_early));
+    end
+
+    $display("INFO room flag high while the read side is in reset: %0d clk_pkt cycles, playout commits then: %0d",
+             room_in_read_reset, commit_in_read_reset);
     judge(errors == 0, $sformatf("%0d APB or pkt_tready errors outside the cases", errors));
     $display("count at tlast: %s", tlast_line == "" ? "FAIL, counter 0 was not read" : tlast_line);
     $display("port rules: %0d passed, %0d failed", passed, failed);
@@ -598,7 +874,7 @@ module port_rules_tb;
   end
 
   initial begin
-    #400us;
+    #800us;
     $fatal(1, "time-out at %0t", $realtime);
   end
 

@@ -90,7 +90,9 @@ module scan_shift_tb;
     #0.556 clk_odu = 1'b0;
   end
 
-  always #5 pclk = ~pclk;
+  // pclk runs at another period than scan_clk, so that a root clock mux that still passes pclk in
+  // test mode breaks the shift of the chains behind it
+  always #3.7 pclk = ~pclk;
   always #5 scan_clk = ~scan_clk;
 
   int recorded_length [CHAINS];
