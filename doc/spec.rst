@@ -456,7 +456,11 @@ the interface specification, section ODU words.
 The FIFO holds whole segments only. The egress reports room to the scheduler when the FIFO
 can take the rest of the segment being written plus 16 more words. The margin of a second
 segment is there because the playout can pick a segment a few cycles before its first word
-arrives. The room flag is low from the first cycle of a reset of either side.
+arrives. The room flag is low from the first ``clk_pkt`` cycle in which the write side sees a
+reset of either side. Each side synchronizes the reset pins on its own clock, so the flag can
+stay high for up to one ``clk_pkt`` cycle after the read side has entered its reset (8 such
+cycles over the resets of the directed test of the ports' rules, with no playout commit in
+them).
 
 After a FIFO reset the write side drops the rest of any segment in flight and starts again
 at the next segment's first word, which also writes the sideband entry. So a segment is
