@@ -15,6 +15,20 @@
 //   catch-up, and a malformed eighth far packet still resynchronizes;
 // - K: with the pool empty, a first packet is dropped without setting the base, a duplicate stays a
 //   duplicate, and an eighth far jump restarts the window empty.
+// And, against the sections Playout, Depth-sum limit and Where requests meet, and the interface
+// specification, sections FLOW_CONFIG writes and Global counters:
+// - a disable keeps the flow's label and depth and ignores the written ones, and a disable of a
+//   disabled flow changes nothing, the depth sum included;
+// - FLOW_LOST, FLOW_AIS and FLOW_PLAYED for a lost base and a segment with L, kept over a
+//   resynchronization;
+// - a packet accepted before a disable and rolled back after the flush is counted as flushed, and a
+//   flush walk's release and a rolled-back write's release in one cycle each count once (41 waits;
+//   which one comes first is read from the block's commit and release signals);
+// - with the pool empty, a malformed packet counts only as received and malformed, a late packet only
+//   as late, and a good packet in the window as a pool-empty drop;
+// - the low-pool rule: with 16 free segments nothing below its depth plays, with 15 free a flow below
+//   its depth with a ready base plays, a flow with span 0 is never declared lost, and disabled flows
+//   whose flush is held back play nothing.
 //
 // Apart from the cases, two lines report rules that the frozen RTL does not keep, which do not decide
 // the cases' result; make sequence-departures judges them:
@@ -262,7 +276,7 @@ module sequence_rules_tb;
   task automatic send(input logic [19:0] label, input logic [15:0] number, input int words = 5,
                       input int keep_word = -1, input logic [31:0] keep_value = '1, input int last_word = -1,
                       input int gap_after = -1, input int gap_cycles = 0, input logic [3:0] control_high = 4'd0,
-                      input bit remote = 1'b0);
+                      input bit remote = 1'b0, input bit invalid = 1'b0);
     if (last_word < 0) begin
       last_word = words - 1;
     end
@@ -279,6 +293,7 @@ module sequence_rules_tb;
         pkt_tdata[255:236] = label;
         pkt_tdata[223:220] = control_high;
         pkt_tdata[218] = remote;
+        pkt_tdata[219] = invalid;
         pkt_tdata[207:192] = number;
       end
       else begin
@@ -388,6 +403,53 @@ module sequence_rules_tb;
     register_read(ADDRESS_FLOW_STATUS + 12'(4 * f), data);
   endtask
 
+  // Stream of short packets, meetings of the flush walk's and a write's releases, the cycles of a
+  // commit and of a release, and the cycle in which flow 41's enable falls
+  bit stream_on = 1'b0;
+  int meet_cycles = 0;
+  int fall_cycle_41 = -1;
+
+  always @(posedge clk_pkt) begin
+    if (dut.u_buffer.flush_release_valid === 1'b1 && dut.u_buffer.release_flushed === 1'b1) begin
+      meet_cycles++;
+    end
+  end
+
+  int op_cycle = -1;
+  int release_cycle = -1;
+  always @(posedge clk_pkt) begin
+    if (dut.u_sequence.op_commit === 1'b1) op_cycle = cycle;
+    if (dut.u_sequence.packet_release === 1'b1) release_cycle = cycle;
+  end
+
+  always @(negedge dut.u_registers.flow_enable[41]) begin
+    fall_cycle_41 = cycle;
+  end
+
+  // Fill the windows of flows first to last up to span target, reading FLOW_STATUS each round
+  task automatic fill_windows(input int first, input int last, input int target, input bit unused);
+    logic [31:0] st;
+    logic [31:0] pool;
+    bit any;
+    for (int round = 0; round < 40; round++) begin
+      any = 0;
+      for (int f = first; f <= last; f++) begin
+        flow_status(f, st);
+        if (st[24] == 1'b0) begin
+          for (int i = 0; i < target; i++) send(label_of(f), 16'(i));
+          any = 1;
+        end
+        else if (int'(st[20:16]) < target) begin
+          for (int i = int'(st[20:16]); i < target; i++) send(label_of(f), 16'(int'(st[15:0]) + i));
+          any = 1;
+        end
+      end
+      wait_cycles(60);
+      register_read(ADDRESS_STATUS, pool);
+      if (!any || pool[8:0] == 9'd0) break;
+    end
+  endtask
+
   // Lines "rollback first" and "walk duplicate"
   string rollback_line = "";
   string walk_line = "";
@@ -403,6 +465,258 @@ module sequence_rules_tb;
     $asserton(0, dut);
     wait_cycles(100);
     register_write(ADDRESS_BOUND, 32'd100);
+    // Flow disable and flush, the pool reserve and the low-pool rule, the depth sum after disables, and
+    // the per-flow, flushed and pool-empty counters
+
+    // P1: a disable keeps label and depth and ignores the written ones (FLOW_CONFIG writes), and a
+    // disable of a disabled flow succeeds and changes nothing, the depth sum included
+    begin
+      logic [31:0] status;
+      logic slave_error;
+      enable_flow(38, 3);
+      register_read(ADDRESS_STATUS, status);
+      register_write(ADDRESS_CONFIG + 12'(4 * 38), config_word(1'b0, 7, 20'h5_5555));
+      register_read(ADDRESS_CONFIG + 12'(4 * 38), data);
+      judge(data == config_word(1'b0, 3, label_of(38)),
+            $sformatf("disable written with depth 7 and another label: FLOW_CONFIG[38] %08h, expected %08h", data,
+                      config_word(1'b0, 3, label_of(38))));
+      apb_access(1'b1, ADDRESS_CONFIG + 12'(4 * 38), config_word(1'b0, 3, label_of(38)), data, slave_error);
+      register_read(ADDRESS_STATUS, data);
+      judge(slave_error === 1'b0 && data[23:16] == status[23:16] - 8'd3,
+            $sformatf("disable of the disabled flow 38: pslverr %b, depth sum %0d, expected %0d", slave_error,
+                      data[23:16], status[23:16] - 8'd3));
+    end
+
+    // P2: per-flow counters. L set is AIS, not lost; a missing base is lost and AIS; a
+    // resynchronization keeps the three counters (they are cleared only by an enable)
+    begin
+      logic [31:0] ais;
+      logic [31:0] played_count;
+      enable_flow(39, 1);
+      send(label_of(39), 16'd100);
+      send(label_of(39), 16'd101, .invalid(1'b1));
+      send(label_of(39), 16'd103);
+      wait_cycles(200);
+      register_read(ADDRESS_LOST + 12'(4 * 39), lost);
+      register_read(ADDRESS_AIS + 12'(4 * 39), ais);
+      register_read(ADDRESS_PLAYED + 12'(4 * 39), played_count);
+      judge(lost == 1 && ais == 2 && played_count == 4,
+            $sformatf("100, 101 with L, 103 at depth 1: FLOW_LOST %0d, FLOW_AIS %0d, FLOW_PLAYED %0d, expected 1, 2, 4",
+                      lost, ais, played_count));
+      far_run(39, 30000, 8);
+      wait_cycles(200);
+      register_read(ADDRESS_LOST + 12'(4 * 39), lost);
+      register_read(ADDRESS_AIS + 12'(4 * 39), ais);
+      register_read(ADDRESS_PLAYED + 12'(4 * 39), played_count);
+      judge(lost == 1 && ais == 2 && played_count == 5,
+            $sformatf("after a resynchronization at 30007: FLOW_LOST %0d, FLOW_AIS %0d, FLOW_PLAYED %0d, expected 1, 2, 5",
+                      lost, ais, played_count));
+    end
+
+    // P3: a packet accepted before a disable and rolled back after the flush has cleared its slot:
+    // its segment is freed and counted as flushed (Global counters, counter 15)
+    begin
+      logic [31:0] status;
+      enable_flow(40, 15);
+      for (int i = 0; i < 3; i++) send(label_of(40), 16'(i));
+      wait_cycles(60);
+      read_counters(counts_before);
+      fork
+        send(label_of(40), 16'd3, 5, -1, '1, -1, 2, 1500);
+        begin
+          wait_cycles(60);
+          register_write(ADDRESS_CONFIG + 12'(4 * 40), config_word(1'b0, 15, label_of(40)));
+        end
+      join
+      wait_cycles(200);
+      judge_counters("flow 40 holding 3, packet 3 with a gap after word 2, disable in the gap",
+                     '{EV_RECEIVED, EV_MALFORMED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED});
+      register_read(ADDRESS_STATUS, status);
+      judge(status[8:0] == 9'd256, $sformatf("pool after the flush: %0d free, expected 256", status[8:0]));
+    end
+
+    // P4: a flush walk's release and a rolled-back write's release in one cycle each count once
+    // (counter 15, and Where requests meet). Flow 41 holds 4 segments; its packet 4 is accepted,
+    // then waits after word 2, the disable lands in the wait, and the wait ends at 41 offsets
+    // around the walk, so the rollback's release meets the walk's.
+    begin
+      logic [31:0] status;
+      int bad;
+      int start_cycle;
+      int landing;
+      int after_flush;
+      bit ok;
+      string first_bad;
+      bad = 0;
+      after_flush = 0;
+      first_bad = "";
+      meet_cycles = 0;
+      // Cycles from the start of a disable write to its landing in the register file
+      enable_flow(41, 15);
+      start_cycle = cycle;
+      register_write(ADDRESS_CONFIG + 12'(4 * 41), config_word(1'b0, 15, label_of(41)));
+      landing = fall_cycle_41 - start_cycle;
+      wait_cycles(100);
+      for (int step = 0; step <= 40; step++) begin
+        enable_flow(41, 15);
+        for (int i = 0; i < 4; i++) send(label_of(41), 16'(100 * step + i));
+        wait_cycles(40);
+        read_counters(counts_before);
+        fork
+          register_write(ADDRESS_CONFIG + 12'(4 * 41), config_word(1'b0, 15, label_of(41)));
+          send(label_of(41), 16'(100 * step + 4), 5, -1, '1, -1, 2, landing - 10 + step);
+        join
+        wait_cycles(200);
+        // The rolled-back segment is counted as flushed only if its release comes after the flush
+        if (release_cycle > op_cycle) begin
+          compare_counters('{EV_RECEIVED, EV_MALFORMED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED}, ok);
+          after_flush++;
+        end
+        else begin
+          compare_counters('{EV_RECEIVED, EV_MALFORMED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED, EV_FLUSHED}, ok);
+        end
+        register_read(ADDRESS_STATUS, status);
+        if (!ok || status[8:0] != 9'd256) begin
+          bad++;
+          if (first_bad == "")
+            first_bad = $sformatf("wait %0d: counters moved%s, %0d free, release %0s the flush", landing - 10 + step,
+                                  moved_text(), status[8:0], release_cycle > op_cycle ? "after" : "before");
+        end
+      end
+      judge(bad == 0 && meet_cycles > 0 && after_flush > 0,
+            $sformatf("disable against a rolled-back packet of a flow holding 4, 41 waits: %0d wrong (%s), %0d released after the flush, walk and write releases met in %0d cycles (landing %0d cycles)",
+                      bad, first_bad, after_flush, meet_cycles, landing));
+      read_counters(counts_before);
+    end
+
+    // P5: pool-empty drops. 16 flows at depth 1 fill the pool with the egress stopped; flow 37 holds
+    // its base. Then a malformed packet in the window counts only in 0 and 8, a late packet only as late,
+    // and a good packet in the window as a pool-empty drop (Window and drop rules, Global counters).
+    begin
+      logic [31:0] status;
+      int base37;
+      odu_ready = 1'b0;
+      enable_flow(37, 1);
+      send(label_of(37), 16'd500);
+      for (int f = 20; f < 36; f++) enable_flow(f, 1);
+      fill_windows(20, 35, 16, 0);
+      register_read(ADDRESS_STATUS, status);
+      judge(status[8:0] == 9'd0, $sformatf("pool filled: %0d free", status[8:0]));
+      flow_status(37, data);
+      base37 = int'(data[15:0]);
+      read_counters(counts_before);
+      send(label_of(37), 16'(base37 + 2), 3);
+      wait_cycles(60);
+      judge_counters("malformed packet in the window with the pool empty", '{EV_RECEIVED, EV_MALFORMED});
+      send(label_of(37), 16'(base37 - 5));
+      wait_cycles(60);
+      judge_counters("late packet with the pool empty", '{EV_RECEIVED, EV_LATE});
+      send(label_of(37), 16'(base37 + 3));
+      wait_cycles(60);
+      judge_counters("good packet in the window with the pool empty", '{EV_RECEIVED, EV_POOL});
+      for (int f = 20; f < 38; f++)
+        register_write(ADDRESS_CONFIG + 12'(4 * f), config_word(1'b0, 1, label_of(f)));
+      odu_ready = 1'b1;
+      wait_cycles(3000);
+      read_counters(counts_before);
+    end
+
+    // P6: the low-pool rule (Playout). Flows 20 to 33 at depth 1 fill their windows with the egress
+    // stopped, then are disabled while a stream of short packets holds their flush walks back, so
+    // their 224 segments stay in the pool. Flow 34 is started with an empty window, and flows 35 and
+    // 36 at depth 9 and 37 at depth 15 hold segments below their depth with ready bases. With 16 free
+    // the pool is not low and nothing of 34 to 37 may play; with 15 free it is low, so a flow below its
+    // depth with span >= 1 is played, but never a flow with span 0.
+    for (int free_wanted = 16; free_wanted >= 15; free_wanted--) begin
+      logic [31:0] status;
+      logic [31:0] played_before [44];
+      logic [31:0] played_after [44];
+      logic [31:0] lost34;
+      int below;
+      int disabled_played;
+      bit flushing_all;
+      enable_flow(34, 1);
+      send(label_of(34), 16'd700);
+      wait_cycles(100);
+      odu_ready = 1'b0;
+      for (int f = 20; f < 34; f++) enable_flow(f, 1);
+      enable_flow(35, 9);
+      enable_flow(36, 9);
+      enable_flow(37, 15);
+      fill_windows(20, 33, 16, 0);
+      for (int i = 0; i < 8; i++) send(label_of(35), 16'(i));
+      for (int i = 0; i < 7; i++) send(label_of(36), 16'(i));
+      wait_cycles(60);
+      register_read(ADDRESS_STATUS, status);
+      for (int i = 0; i < int'(status[8:0]) - free_wanted; i++) send(label_of(37), 16'(i));
+      wait_cycles(60);
+      register_read(ADDRESS_STATUS, status);
+      judge(status[8:0] == 9'(free_wanted), $sformatf("setup: %0d free, wanted %0d", status[8:0], free_wanted));
+      read_counters(counts_before);
+      stream_on = 1;
+      fork
+        while (stream_on) send(20'hABCDE, 16'd1, 2);
+      join_none
+      wait_cycles(40);
+      for (int f = 20; f < 34; f++)
+        register_write(ADDRESS_CONFIG + 12'(4 * f), config_word(1'b0, 1, label_of(f)));
+      flushing_all = 1;
+      for (int f = 20; f < 34; f++) begin
+        flow_status(f, data);
+        if (data[26] !== 1'b1) flushing_all = 0;
+      end
+      for (int f = 20; f < 38; f++) register_read(ADDRESS_PLAYED + 12'(4 * f), played_before[f]);
+      odu_ready = 1'b1;
+      wait_cycles(3000);
+      for (int f = 20; f < 38; f++) register_read(ADDRESS_PLAYED + 12'(4 * f), played_after[f]);
+      register_read(ADDRESS_LOST + 12'(4 * 34), lost34);
+      register_read(ADDRESS_STATUS, status);
+      below = int'(played_after[35] - played_before[35]) + int'(played_after[36] - played_before[36]) +
+              int'(played_after[37] - played_before[37]);
+      disabled_played = 0;
+      for (int f = 20; f < 34; f++) disabled_played += int'(played_after[f] - played_before[f]);
+      if (free_wanted == 16)
+        judge(flushing_all && below == 0 && played_after[34] == played_before[34] && disabled_played == 0 &&
+              status[8:0] == 9'd16,
+              $sformatf("16 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d, disabled flows played %0d, %0d free; expected 0, 0, 0, 16",
+                        flushing_all, below, played_after[34] - played_before[34], disabled_played, status[8:0]));
+      else
+        judge(flushing_all && below >= 1 && played_after[34] == played_before[34] && lost34 == 0 &&
+              disabled_played == 0 && status[8:0] >= 9'd16,
+              $sformatf("15 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d (FLOW_LOST %0d), disabled flows played %0d, %0d free; expected >= 1, 0, 0, 0, >= 16",
+                        flushing_all, below, played_after[34] - played_before[34], lost34, disabled_played, status[8:0]));
+      stream_on = 0;
+      wait fork;
+      wait_cycles(1500);
+      begin
+        bit ok;
+        int stream_packets;
+        read_counters(counts_after);
+        stream_packets = int'(counts_after[EV_MALFORMED] - counts_before[EV_MALFORMED]);
+        ok = int'(counts_after[EV_FLUSHED] - counts_before[EV_FLUSHED]) == 224 &&
+             int'(counts_after[EV_RECEIVED] - counts_before[EV_RECEIVED]) == stream_packets;
+        judge(ok, $sformatf("(%0d free) after the stream: counter 15 moved %0d, expected 224 (counters moved%s)",
+                            free_wanted, int'(counts_after[EV_FLUSHED] - counts_before[EV_FLUSHED]), moved_text()));
+      end
+      for (int f = 34; f < 38; f++)
+        register_write(ADDRESS_CONFIG + 12'(4 * f), config_word(1'b0, 1, label_of(f)));
+      wait_cycles(500);
+      register_read(ADDRESS_STATUS, status);
+      judge(status[8:0] == 9'd256, $sformatf("(%0d free) pool after every flush: %0d free", free_wanted, status[8:0]));
+    end
+
+    // Leave every added flow disabled for the cases below
+    for (int f = 20; f < 44; f++)
+      register_write(ADDRESS_CONFIG + 12'(4 * f), config_word(1'b0, 1, label_of(f)));
+    wait_cycles(500);
+    begin
+      logic [31:0] status;
+      register_read(ADDRESS_STATUS, status);
+      judge(status[8:0] == 9'd256 && status[23:16] == 8'd0,
+            $sformatf("added cases end with %0d free and depth sum %0d", status[8:0], status[23:16]));
+    end
+    read_counters(counts_before);
+
 
     // Line "rollback first": a rolled-back first packet leaves the flow started, base set, slot empty
     // (Rollback), so that 1003 at depth 1 then plays 1000 to 1002 as AIS
@@ -696,7 +1010,7 @@ module sequence_rules_tb;
   end
 
   initial begin
-    #400us;
+    #3000us;
     $fatal(1, "time-out at %0t", $realtime);
   end
 
