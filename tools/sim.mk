@@ -243,7 +243,7 @@ tlast-count:
 SEQUENCE_RULES_DIR ?= build/sequence_rules
 SEQUENCE_RULES_RTL_DIR ?= rtl
 SEQUENCE_RULES_TIMEOUT ?= 60
-SEQUENCE_RULES_CASES := 23
+SEQUENCE_RULES_CASES := 43
 SEQUENCE_RULES_RTL = $(patsubst rtl/%,$(SEQUENCE_RULES_RTL_DIR)/%,$(RTL_FILES))
 ROLLBACK_FIRST_DIR ?= build/rollback_first
 WALK_DUPLICATE_DIR ?= build/walk_duplicate
