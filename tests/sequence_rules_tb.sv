@@ -623,29 +623,36 @@ module sequence_rules_tb;
 
     // P6: the low-pool rule (Playout). Flows 20 to 33 at depth 1 fill their windows with the egress
     // stopped, then are disabled while a stream of short packets holds their flush walks back, so
-    // their 224 segments stay in the pool. Flow 34 is started with an empty window, and flows 35 and
-    // 36 at depth 9 and 37 at depth 15 hold segments below their depth with ready bases. With 16 free
-    // the pool is not low and nothing of 34 to 37 may play; with 15 free it is low, so a flow below its
-    // depth with span >= 1 is played, but never a flow with span 0.
+    // their 224 segments stay in the pool. Flow 34 is started with an empty window, flows 35 at depth
+    // 9 and 37 at depth 15 hold segments below their depth with ready bases, and flow 36 at depth 2
+    // has played 0 and 1 and holds 3, with its base 2 missing at span 2, under the depth + 1 that
+    // declares a base lost. With 16 free the pool is not low and nothing of 34 to 37 may play or be
+    // declared lost; with 15 free it is low, so a flow below its depth with span >= 1 is played, flow
+    // 36's base is declared lost, but a flow with span 0 never is.
     for (int free_wanted = 16; free_wanted >= 15; free_wanted--) begin
       logic [31:0] status;
       logic [31:0] played_before [44];
       logic [31:0] played_after [44];
       logic [31:0] lost34;
+      logic [31:0] lost36_before;
+      logic [31:0] lost36;
       int below;
       int disabled_played;
       bit flushing_all;
       enable_flow(34, 1);
       send(label_of(34), 16'd700);
+      enable_flow(36, 2);
+      send(label_of(36), 16'd0);
+      send(label_of(36), 16'd1);
+      send(label_of(36), 16'd3);
       wait_cycles(100);
+      register_read(ADDRESS_LOST + 12'(4 * 36), lost36_before);
       odu_ready = 1'b0;
       for (int f = 20; f < 34; f++) enable_flow(f, 1);
       enable_flow(35, 9);
-      enable_flow(36, 9);
       enable_flow(37, 15);
       fill_windows(20, 33, 16, 0);
       for (int i = 0; i < 8; i++) send(label_of(35), 16'(i));
-      for (int i = 0; i < 7; i++) send(label_of(36), 16'(i));
       wait_cycles(60);
       register_read(ADDRESS_STATUS, status);
       for (int i = 0; i < int'(status[8:0]) - free_wanted; i++) send(label_of(37), 16'(i));
@@ -670,6 +677,7 @@ module sequence_rules_tb;
       wait_cycles(3000);
       for (int f = 20; f < 38; f++) register_read(ADDRESS_PLAYED + 12'(4 * f), played_after[f]);
       register_read(ADDRESS_LOST + 12'(4 * 34), lost34);
+      register_read(ADDRESS_LOST + 12'(4 * 36), lost36);
       register_read(ADDRESS_STATUS, status);
       below = int'(played_after[35] - played_before[35]) + int'(played_after[36] - played_before[36]) +
               int'(played_after[37] - played_before[37]);
@@ -677,14 +685,16 @@ module sequence_rules_tb;
       for (int f = 20; f < 34; f++) disabled_played += int'(played_after[f] - played_before[f]);
       if (free_wanted == 16)
         judge(flushing_all && below == 0 && played_after[34] == played_before[34] && disabled_played == 0 &&
-              status[8:0] == 9'd16,
-              $sformatf("16 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d, disabled flows played %0d, %0d free; expected 0, 0, 0, 16",
-                        flushing_all, below, played_after[34] - played_before[34], disabled_played, status[8:0]));
+              status[8:0] == 9'd16 && lost36 == lost36_before,
+              $sformatf("16 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d, disabled flows played %0d, %0d free, flow 36 declared %0d lost; expected 0, 0, 0, 16, 0",
+                        flushing_all, below, played_after[34] - played_before[34], disabled_played, status[8:0],
+                        lost36 - lost36_before));
       else
         judge(flushing_all && below >= 1 && played_after[34] == played_before[34] && lost34 == 0 &&
-              disabled_played == 0 && status[8:0] >= 9'd16,
-              $sformatf("15 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d (FLOW_LOST %0d), disabled flows played %0d, %0d free; expected >= 1, 0, 0, 0, >= 16",
-                        flushing_all, below, played_after[34] - played_before[34], lost34, disabled_played, status[8:0]));
+              disabled_played == 0 && status[8:0] >= 9'd16 && lost36 == lost36_before + 1,
+              $sformatf("15 free, flushes held (all flushing %b): flows below depth played %0d, span-0 flow played %0d (FLOW_LOST %0d), disabled flows played %0d, %0d free, flow 36 declared %0d lost; expected >= 1, 0, 0, 0, >= 16, 1",
+                        flushing_all, below, played_after[34] - played_before[34], lost34, disabled_played, status[8:0],
+                        lost36 - lost36_before));
       stream_on = 0;
       wait fork;
       wait_cycles(1500);
