@@ -273,8 +273,8 @@ gap), several register rules, and the frame and multiframe rules after a resynch
 on a segment with L. The directed test ``make port-rules`` and the two bench runs of ``make
 bench-more``, added after the release, catch 19 such faults, and three still pass everything
 (run record Own checks after release 1.1, section Faults that passed the bench and every
-directed test). Twelve faults of the sequence window's rules passed every run too; the
-directed test ``make sequence-rules`` catches them, and it found the frozen RTL departing from
+directed test). Twenty-one faults of the sequence window's, the pool's and the flush's rules passed every run
+too; the directed test ``make sequence-rules`` catches them, and it found the frozen RTL departing from
 the specification after the rollback of a first packet and for a packet whose slot waits for
 the flush walk, which no bench run fails on (run record, section Sequence faults and two
 departures).
