@@ -14,7 +14,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --bui
   --timescale 1ns/1ps
 
 .PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
-  bench-faults sequence-rules rollback-first walk-duplicate
+  bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -294,6 +294,64 @@ rollback-first:
 walk-duplicate:
 	@$(call sequence_rules_run,$(WALK_DUPLICATE_DIR))
 	$(call sequence_line_judge,$(WALK_DUPLICATE_DIR),walk duplicate,walk-duplicate)
+
+# Directed test of requests that meet. collisions passes only if the simulator ends with 0 and the one
+# result line counts every case passed; rollback-flush and playout-priority run it in folders of their
+# own and each judges only its own line.
+COLLISIONS_DIR ?= build/collisions
+COLLISIONS_RTL_DIR ?= rtl
+COLLISIONS_TIMEOUT ?= 120
+COLLISIONS_CASES := 192
+COLLISIONS_RTL = $(patsubst rtl/%,$(COLLISIONS_RTL_DIR)/%,$(RTL_FILES))
+ROLLBACK_FLUSH_DIR ?= build/rollback_flush
+PLAYOUT_PRIORITY_DIR ?= build/playout_priority
+
+define collisions_run
+	$(call kit_copies,$(1))
+	timeout $(COLLISIONS_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(1)/cache -f tests/collisions.f \
+	  -v $(1)/fakeram7_256x256.v -v $(1)/fakeram7_256x32.v $(1)/cell_names.v \
+	  $(COLLISIONS_RTL) --top collisions_tb --seed $(SIM_SEED) > $(1)/collisions.log 2>&1; \
+	echo $$? > $(1)/collisions.code
+endef
+
+# $(1) folder, $(2) the line's name, $(3) the target's name: the run must end with 0 and print the line
+# once, with PASS
+define collisions_line_judge
+	@log=$(1)/collisions.log; code=$$(cat $(1)/collisions.code); \
+	lines=$$(grep -c '^$(2): ' $$log); \
+	grep '^$(2): \|^collisions:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^$(2): PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "$(3): time-out after $(COLLISIONS_TIMEOUT) s"; \
+	  echo "$(3): failed; the simulator ended with $$code, $$lines such lines in $$log"; \
+	  exit 1; \
+	fi
+endef
+
+collisions:
+	@$(call collisions_run,$(COLLISIONS_DIR))
+	@log=$(COLLISIONS_DIR)/collisions.log; code=$$(cat $(COLLISIONS_DIR)/collisions.code); \
+	results=$$(grep -c '^collisions: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^collisions: $(COLLISIONS_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^collisions:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^collisions:' $$log; \
+	  [ $$code -ne 124 ] || echo "collisions: time-out after $(COLLISIONS_TIMEOUT) s"; \
+	  echo "collisions: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+rollback-flush:
+	@$(call collisions_run,$(ROLLBACK_FLUSH_DIR))
+	$(call collisions_line_judge,$(ROLLBACK_FLUSH_DIR),rollback flush,rollback-flush)
+
+playout-priority:
+	@$(call collisions_run,$(PLAYOUT_PRIORITY_DIR))
+	$(call collisions_line_judge,$(PLAYOUT_PRIORITY_DIR),playout priority,playout-priority)
 
 # Bench with the RTL's assertions, in four states
 BENCH_DIR ?= build/bench_assert
