@@ -236,6 +236,9 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) sequence-rules || status=1; \
 	$(MAKE) rollback-first || status=1; \
 	$(MAKE) walk-duplicate || status=1; \
+	$(MAKE) collisions || status=1; \
+	$(MAKE) rollback-flush || status=1; \
+	$(MAKE) playout-priority || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
@@ -262,8 +265,8 @@ bench-more:
 	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
-# simulator's checks of the RTL on those copies. make walk-duplicate is not among them: no patch answers
-# it yet. A hunk whose context does not match in full stops the
+# simulator's checks of the RTL on those copies. make walk-duplicate, make rollback-flush and make
+# playout-priority are not among them: no patch answers them yet. A hunk whose context does not match in full stops the
 # target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
@@ -286,6 +289,7 @@ eco-rtl:
 	$(MAKE) tlast-count PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl TLAST_COUNT_DIR=$(ECO_RTL_DIR)/tlast_count || status=1; \
 	$(MAKE) sequence-rules SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl SEQUENCE_RULES_DIR=$(ECO_RTL_DIR)/sequence_rules || status=1; \
 	$(MAKE) rollback-first SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FIRST_DIR=$(ECO_RTL_DIR)/rollback_first || status=1; \
+	$(MAKE) collisions COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl COLLISIONS_DIR=$(ECO_RTL_DIR)/collisions || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
