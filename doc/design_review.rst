@@ -277,7 +277,10 @@ directed test). Twenty-one faults of the sequence window's, the pool's and the f
 too; the directed test ``make sequence-rules`` catches them, and it found the frozen RTL departing from
 the specification after the rollback of a first packet and for a packet whose slot waits for
 the flush walk, which no bench run fails on (run record, section Sequence faults and two
-departures).
+departures). The directed test ``make collisions`` sweeps each rule of the interface
+specification, section Where requests meet, cycle by cycle; it found the frozen RTL not counting
+a rollback that meets a disable's flush as flushed and letting a register read or clear move a
+playout commit (run record, section Requests that meet).
 The bench's reference model also counts a packet whose label only a disabled flow holds as a
 disabled-flow drop, as the frozen RTL does and the interface specification does not, and its
 scoreboard checks the unknown-label count (counter 6) only as

@@ -754,6 +754,15 @@ Open
   duplicate. No segment is lost, and the packet is played. The check (``make
   walk-duplicate``) stands as an open sign-off item; whether the RTL or the specification
   changes is open.
+* A packet found malformed at its end whose rollback lands after its flow's disable, up to and
+  in the cycle in which the flush reaches the flow, frees its segment without counting it as
+  flushed, so counter 15 is one short of the specifications' count. No segment is lost. The
+  check (``make rollback-flush``) stands as an open sign-off item, without a patch.
+* A per-flow counter read or an enable's context clear can take the context macro ahead of a
+  ready playout commit, where the interface specification, section Where requests meet, gives
+  the playout priority. It moves the commit by one or two ``clk_pkt`` cycles; the worst
+  latency measured in the sweep, 16.78 ns, stays under the 17.017 ns limit. The check (``make
+  playout-priority``) stands as an open sign-off item, without a patch.
 * Counters 0 and 8 take a packet without ``pkt_tlast`` on word 4 at its word 4, where the
   interface specification, section Global counters, counts one at every ``pkt_tlast``. Only a
   read while such a packet waits for its ``pkt_tlast`` shows it, and the totals are the same.

@@ -258,8 +258,10 @@ word would bring the next header one cycle later, so it is dropped before loop c
 A flow's state has four writers: the sequence decision, the buffer manager's ready and
 rollback writes, the playout's advance, and a flush (on disable or resynchronization).
 They are merged in loop cycle 2. The playout never advances a flow while a packet of that
-flow is in stage 2 or in either loop cycle, because a decision taken against the old base
-would land in the wrong slot. An advance is applied at the end of its cycle: the base
+flow is in either loop cycle, because a decision taken against the old base would land in the
+wrong slot. An advance in the packet's stage 2 cycle, while its flow is not yet known, is
+applied at the end of that cycle, so loop cycle 1 reads the advanced base (the interface
+specification, section Where requests meet, leaves that order free). An advance is applied at the end of its cycle: the base
 moves up by one, the old base slot's two bits are cleared, and the span drops by one.
 
 
@@ -1060,6 +1062,8 @@ all six to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, 
 idle-marker, port rules, counter-0, sequence rules, rollback, reset and bench checks on them,
 the two added runs included (run record Drop-counter RTL patch, and Own checks after release
 1.1, sections Egress faults that passed the FIFO cut test, Faults that passed the bench and
-every directed test, and Sequence faults and two departures). The RTL accepts a packet for a
-slot that still waits for the flush walk (section Resynchronization); no patch answers that
-yet.
+every directed test, and Sequence faults and two departures). No patch answers three more
+departures yet: the RTL accepts a packet for a slot that still waits for the flush walk
+(section Resynchronization), does not count a rollback that meets a disable's flush as flushed,
+and lets a register read or an enable's clear move a playout commit (the interface
+specification, section Where requests meet).
