@@ -18,7 +18,7 @@ east edge, and APB and scan pins on the north edge. The south edge has no pins.
 
 Every figure below comes from the release layout, which ``make gds`` builds from commit
 a2a2bba. Release runs in fresh clones of commits 8c26851, 8d29c5f, b01f66e, 2c855a8, e1454cb,
-79290c9, a561374, 3de8489, 0537d33, 537d517 and 619facd rebuilt it byte for byte (run records Release 1.1 and Own checks after release 1.1). The whole
+79290c9, a561374, 3de8489, 0537d33, 537d517, 619facd and 3daeabb rebuilt it byte for byte (run records Release 1.1 and Own checks after release 1.1). The whole
 sign-off runs of commits a2a2bba and beffabc judged it with SIGNOFF PASS and the same figures
 (run records Closure on the full lock and Release 1.1). A figure from their reports is marked
 (s). A figure from the project's own scripts on the same layout names the script, and one read

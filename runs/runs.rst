@@ -29,6 +29,7 @@ release 3de8489    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 release 0537d33    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release 537d517    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release 619facd    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release 3daeabb    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 counter patch      patched synthesis        --      --    --       --       --    39,356 (syn) not recorded Drop-counter RTL patch
 patched RTL checks patched RTL checks, PASS --      --    --       --       --    --           --           Drop-counter RTL patch
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
