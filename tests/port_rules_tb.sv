@@ -9,7 +9,10 @@
 //   zero is refused; counters are not cleared by a read, saturate, and a flow's counters keep their
 //   values while it is disabled and are cleared by its enable; two enabled flows with one label leave
 //   the packets to the lower-numbered one; R is counted only for accepted packets; FLOW_STATUS shows a
-//   span of 16; an enable is refused while the flow is still being flushed.
+//   span of 16; an enable is refused while the flow is still being flushed; a flow's three counters
+//   saturate (set to FFFFFFFE in the context macro, since no run can count to 2^32).
+// - Budgets (the specification, section Latency): one packet at a time at depth 1 reaches the east pins
+//   within the plan's 10 clk_pkt plus 4 to 5 clk_odu cycles, over clock phases.
 // - Resets: pkt_tready stays high during rst_odu_n alone, rises at most three clk_pkt cycles after
 //   rst_pkt_n rises, and is never high while the packet receiver is in reset. A pin edge reaches the
 //   packet side after more than one and at most two clk_pkt cycles (the specification, section
@@ -39,6 +42,8 @@ module port_rules_tb;
   localparam logic [11:0] ADDRESS_COUNTER = 12'h040;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
   localparam logic [11:0] ADDRESS_FLOW_STATUS = 12'h600;
+  localparam logic [11:0] ADDRESS_LOST = 12'h800;
+  localparam logic [11:0] ADDRESS_AIS = 12'h900;
   localparam logic [11:0] ADDRESS_PLAYED = 12'hA00;
   localparam logic [31:0] ID_VALUE = 32'h4D48_0001;
   localparam int COUNTERS = 16;
@@ -257,6 +262,37 @@ module port_rules_tb;
   always @(posedge clk_odu) begin
     if (odu_valid === 1'b1 && odu_ready === 1'b1 && odu_sos === 1'b1) begin
       played[odu_flow]++;
+    end
+  end
+
+  // Latency of the segments of flow 30 while latency_on is set: from the clk_pkt edge that takes a packet's
+  // pkt_tlast to the clk_odu edge that takes its segment's first word at the east pins
+  localparam real LATENCY_LOW = 10 * 0.941 + 4 * 1.111 - 0.001;
+  localparam real LATENCY_HIGH = 10 * 0.941 + 5 * 1.111 + 0.001;
+  bit latency_on = 0;
+  realtime last_words [$];
+  int latency_count = 0;
+  int latency_low = 0;
+  int latency_high = 0;
+  real latency_min = 1.0e9;
+  real latency_max = 0.0;
+
+  always @(posedge clk_pkt) begin
+    if (latency_on && pkt_tvalid === 1'b1 && pkt_tready === 1'b1 && pkt_tlast === 1'b1) begin
+      last_words.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_odu) begin
+    real latency;
+    if (latency_on && odu_valid === 1'b1 && odu_ready === 1'b1 && odu_sos === 1'b1 && odu_flow == 6'd30 &&
+        last_words.size() > 0) begin
+      latency = $realtime - last_words.pop_front();
+      latency_count++;
+      if (latency < LATENCY_LOW) latency_low++;
+      if (latency > LATENCY_HIGH) latency_high++;
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
     end
   end
 
@@ -595,6 +631,49 @@ module port_rules_tb;
     wait_cycles(60);
     register_read(ADDRESS_COUNTER, data);
     judge(data == 32'hFFFF_FFFF, $sformatf("COUNTER[0] after three packets from FFFFFFFE: %08h", data));
+
+    // The latency plan of the specification, section Budgets: a segment's last word taken at clk_pkt edge
+    // p0 reaches the FIFO at p10, and its first word is taken at the east pins at the fifth clk_odu edge
+    // from the first one after p10. With one packet at a time at depth 1 every latency must lie between
+    // 10 clk_pkt plus 4 clk_odu cycles (13.854 ns) and 10 clk_pkt plus 5 clk_odu cycles (14.965 ns).
+    // The gaps between packets move the clocks' phase over the packets.
+    register_write(ADDRESS_CONFIG + 12'(4 * 30), config_word(1'b1, 1, label_of(30)));
+    wait_cycles(100);
+    latency_on = 1;
+    for (int i = 0; i < 40; i++) begin
+      send(label_of(30), 16'(500 + i));
+      wait_cycles(30 + (i * 7) % 11);
+    end
+    latency_on = 0;
+    judge(latency_count == 40 && latency_low == 0 && latency_high == 0,
+          $sformatf("latency at depth 1 over clock phases: %0d segments measured, %0.3f to %0.3f ns, %0d under %0.3f ns and %0d over %0.3f ns",
+                    latency_count, latency_min, latency_max, latency_low, LATENCY_LOW, latency_high, LATENCY_HIGH));
+
+    // A flow's counters saturate (the interface specification, section Registers). Flow 31 plays one
+    // segment, its three counters are set to FFFFFFFE in the context macro while the flow is idle, and
+    // numbers 1, 2 and 5 follow: 3 and 4 are lost and played as AIS, so each counter is asked to move
+    // at least twice past FFFFFFFE.
+    register_write(ADDRESS_CONFIG + 12'(4 * 31), config_word(1'b1, 1, label_of(31)));
+    send(label_of(31), 16'd0);
+    wait_cycles(100);
+    dut.u_playout.u_context.u_context.u_macro.memory[31][127:32] = {32'hFFFF_FFFE, 32'hFFFF_FFFE, 32'hFFFF_FFFE};
+    begin
+      int played_before;
+      logic [31:0] lost_count;
+      logic [31:0] ais_count;
+      played_before = played[31];
+      send(label_of(31), 16'd1);
+      send(label_of(31), 16'd2);
+      send(label_of(31), 16'd5);
+      wait_cycles(200);
+      register_read(ADDRESS_PLAYED + 12'(4 * 31), data);
+      register_read(ADDRESS_LOST + 12'(4 * 31), lost_count);
+      register_read(ADDRESS_AIS + 12'(4 * 31), ais_count);
+      judge(played[31] == played_before + 5 && data == 32'hFFFF_FFFF && lost_count == 32'hFFFF_FFFF &&
+            ais_count == 32'hFFFF_FFFF,
+            $sformatf("flow counters from FFFFFFFE: %0d segments played, FLOW_PLAYED %08h, FLOW_LOST %08h, FLOW_AIS %08h",
+                      played[31] - played_before, data, lost_count, ais_count));
+    end
 
     // rst_odu_n alone leaves pkt_tready high
     rst_odu_n = 1'b0;
