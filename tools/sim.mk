@@ -196,7 +196,7 @@ idle-markers:
 PORT_RULES_DIR ?= build/port_rules
 PORT_RULES_RTL_DIR ?= rtl
 PORT_RULES_TIMEOUT ?= 60
-PORT_RULES_CASES := 83
+PORT_RULES_CASES := 85
 PORT_RULES_RTL = $(patsubst rtl/%,$(PORT_RULES_RTL_DIR)/%,$(RTL_FILES))
 TLAST_COUNT_DIR ?= build/tlast_count
 
