@@ -271,9 +271,11 @@ Planted faults found rules that no run reaches: malformed shapes other than the 
 (``pkt_tkeep`` bits other than bit 15, control word bits other than bit 30, any ``pkt_tvalid``
 gap), several register rules, and the frame and multiframe rules after a resynchronization or
 on a segment with L. The directed test ``make port-rules`` and the two bench runs of ``make
-bench-more``, added after the release, catch 19 such faults, and three still pass everything
+bench-more``, added after the release, catch 19 such faults. Three passed everything then
 (run record Own checks after release 1.1, section Faults that passed the bench and every
-directed test). Twenty-one faults of the sequence window's, the pool's and the flush's rules passed every run
+directed test): the sequence rules test now catches the low-pool rule's, and the ports' rules
+test's latency and flow counter cases catch the payload read two cycles later and the played
+counter without saturation (run record, section Latency plan and flow counters). Twenty-one faults of the sequence window's, the pool's and the flush's rules passed every run
 too; the directed test ``make sequence-rules`` catches them, and it found the frozen RTL departing from
 the specification after the rollback of a first packet and for a packet whose slot waits for
 the flush walk, which no bench run fails on (run record, section Sequence faults and two

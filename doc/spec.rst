@@ -792,6 +792,13 @@ synchronizer's setup window and a read that loses once to a write. It does not c
 pick that waits for another flow, which is contention. In the whole sign-off run of commit
 beffabc the bench run ``latency`` measured 14.956 ns (run record Release 1.1).
 
+The bench run holds the latency to the limit only. The directed test of the ports' rules,
+added after the release, holds it to the plan: with one packet at a time at depth 1 each
+latency must lie between 10 ``clk_pkt`` plus 4 ``clk_odu`` cycles (13.854 ns) and 10
+``clk_pkt`` plus 5 ``clk_odu`` cycles (14.965 ns), since the first synchronizer stage takes
+the write pointer up to one ``clk_odu`` cycle after ``p10``. On commit fc5ebca its 40 packets
+gave 13.862 to 14.956 ns.
+
 Throughput
 ~~~~~~~~~~
 
