@@ -247,11 +247,13 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	cat $(FLOW_DIR)/own_checks.log; \
 	exit $$status
 
-# Bench runs added after the release, as a patch in eco/ on a copy of tb/, on the frozen RTL (or on
-# BENCH_MORE_RTL_DIR). Each must pass as the twelve runs of the sign-off bench do.
+# The bench with the changes added after the release, as patches in eco/ on a copy of tb/, on the frozen
+# RTL (or on BENCH_MORE_RTL_DIR): the runs frames and classes, and the end checks of every run (a drain
+# that times out, AIS segments that no real segment placed). All fourteen runs must pass as the twelve
+# runs of the sign-off bench do.
 BENCH_MORE_DIR ?= build/bench_more
 BENCH_MORE_RTL_DIR ?= rtl
-BENCH_MORE_PATCHES := eco/bench_more_runs.patch
+BENCH_MORE_PATCHES := eco/bench_more_runs.patch eco/bench_drain_end.patch
 
 .PHONY: bench-more
 bench-more:
@@ -262,7 +264,7 @@ bench-more:
 	  patch -p1 -d $(BENCH_MORE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(BENCH_MORE_RTL_DIR) BENCH_TB_DIR=$(BENCH_MORE_DIR)/tb \
-	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2
+	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes" BENCH_RUN_COUNT=14
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
 # simulator's checks of the RTL on those copies. make walk-duplicate, make rollback-flush and make
@@ -270,7 +272,7 @@ bench-more:
 # target. Every check runs, and the target fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
-  eco/bench_more_runs.patch eco/count_at_tlast.patch eco/rollback_first.patch
+  eco/bench_more_runs.patch eco/count_at_tlast.patch eco/rollback_first.patch eco/bench_drain_end.patch
 
 .PHONY: eco-rtl
 eco-rtl:
