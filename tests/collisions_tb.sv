@@ -719,10 +719,11 @@ module collisions_tb;
     op2 = op2_cycle.size() > 0 ? op2_cycle[0] : -1;
     opc = opc_cycle.size() > 0 ? opc_cycle[0] : -1;
     rb = rb_cycle.size() > 0 ? rb_cycle[0] : (rel_cycle.size() > 0 ? rel_cycle[0] - 1 : -1);
-    // Where requests meet: the rollback is counted as flushed when it lands in or after the flush's first
-    // loop cycle 2. Sequence window: a rollback write that finds its flow disabled (after T) is counted
-    // as flushed.
-    want = (op2 >= 0 && rb >= op2) ? 4 : 3;
+    // Where requests meet: a flush in the same cycle comes first and the rollback is counted as flushed,
+    // and the disable row counts an accepted segment whose write ends after the disable, so a rollback
+    // before the flush's loop cycle 2 but after T is counted too. Sequence window: a rollback write that
+    // finds its flow disabled (after T) is counted as flushed.
+    want = ((op2 >= 0 && rb >= op2) || rb > t) ? 4 : 3;
     ok = moved(C_RX) == 1 && moved(C_BAD) == 1 && moved(C_FLUSHED) == want && moved(C_ACC) == 0
          && decision_of(3) < t;
     judge(moved(C_RX) == 1 && moved(C_BAD) == 1 && moved(C_ACC) == 0 && decision_of(3) < t,
