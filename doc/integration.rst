@@ -733,6 +733,16 @@ which keeps the flow started. ``make eco-rtl`` applies it with the other patches
 was not synthesized or timed (run record Own checks after release 1.1, section Sequence faults
 and two departures).
 
+The fixes of a rollback that meets a disable's flush and of the playout's priority on the
+context macro (section Open) are ready as ``eco/rollback_flush.patch`` and
+``eco/playout_priority.patch``. The first counts a rollback on a flow whose flushing flag is
+set as flushed; the second keeps a register read or clear off the context macro while a pick
+could commit, and lets a commit start in a counter read's second cycle. With them the
+latency at depth 1 is unchanged (13.862 to 14.956 ns in the ports' rules test). ``make
+eco-rtl`` applies them with the other patches and passes, both checks included. They were not
+synthesized or timed (run record Own checks after release 1.1, section Patches for the
+rollback against a flush and the playout's priority).
+
 
 Open
 ----
@@ -757,12 +767,14 @@ Open
 * A packet found malformed at its end whose rollback lands after its flow's disable, up to and
   in the cycle in which the flush reaches the flow, frees its segment without counting it as
   flushed, so counter 15 is one short of the specifications' count. No segment is lost. The
-  check (``make rollback-flush``) stands as an open sign-off item, without a patch.
+  check (``make rollback-flush``) stands as an open sign-off item; its fix is ready for a later
+  ECO (section ECOs).
 * A per-flow counter read or an enable's context clear can take the context macro ahead of a
   ready playout commit, where the interface specification, section Where requests meet, gives
   the playout priority. It moves the commit by one or two ``clk_pkt`` cycles; the worst
   latency measured in the sweep, 16.78 ns, stays under the 17.017 ns limit. The check (``make
-  playout-priority``) stands as an open sign-off item, without a patch.
+  playout-priority``) stands as an open sign-off item; its fix is ready for a later ECO
+  (section ECOs).
 * Counters 0 and 8 take a packet without ``pkt_tlast`` on word 4 at its word 4, where the
   interface specification, section Global counters, counts one at every ``pkt_tlast``. Only a
   read while such a packet waits for its ``pkt_tlast`` shows it, and the totals are the same.

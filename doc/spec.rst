@@ -164,8 +164,9 @@ bit is set when the segment's last word and its descriptor have been written, at
 cycles later. The playout plays only ready slots, and a slot counts as missing only while
 its accepted bit is clear. So a segment that is still being written is waited for, and it
 is never declared lost. A ready or rollback write that finds its slot no longer accepted,
-or its flow disabled, frees the segment and counts it as flushed. That happens only after a
-flush, which is the only writer that clears an accepted slot ahead of the base.
+or its flow disabled, frees the segment and counts it as flushed. A slot is no longer
+accepted only after a flush, which is the only writer that clears an accepted slot ahead of
+the base; a flow counts as disabled from the cycle of its disable, before its flush starts.
 
 For example, take a flow at base 1000. Packets 1000, 1002 and 1001 arrive in that order.
 1000 goes to slot 8, 1002 to slot 10 with a misorder (the last accepted was 1000), and
@@ -1063,14 +1064,17 @@ markers while ``odu_valid`` is low (the interface specification, section ODU wor
 ``eco/odu_idle_markers.patch``, and the fix of counter 0 for a packet without ``pkt_tlast``
 on word 4 (the interface specification, section Global counters) as
 ``eco/count_at_tlast.patch``, and the fix of a rolled-back first packet (section Rollback) as
-``eco/rollback_first.patch``. ``eco/bench_more_runs.patch`` adds the bench runs ``frames`` and
-``classes``, which ``make bench-more`` also runs on the frozen RTL. ``make eco-rtl`` applies
-all six to copies of ``rtl/`` and ``tb/`` and runs the drop-counter, scheduler, FIFO cut,
-idle-marker, port rules, counter-0, sequence rules, rollback, reset and bench checks on them,
-the two added runs included (run record Drop-counter RTL patch, and Own checks after release
-1.1, sections Egress faults that passed the FIFO cut test, Faults that passed the bench and
-every directed test, and Sequence faults and two departures). No patch answers three more
-departures yet: the RTL accepts a packet for a slot that still waits for the flush walk
-(section Resynchronization), does not count a rollback that meets a disable's flush as flushed,
-and lets a register read or an enable's clear move a playout commit (the interface
-specification, section Where requests meet).
+``eco/rollback_first.patch``, and the fixes of a rollback that meets a disable's flush and of a
+register read or an enable's clear that moves a playout commit (the interface specification,
+section Where requests meet) as ``eco/rollback_flush.patch`` and ``eco/playout_priority.patch``.
+``eco/bench_more_runs.patch`` adds the bench runs ``frames`` and ``classes``, and
+``eco/bench_drain_end.patch`` the end checks of every run; ``make bench-more`` also runs both on
+the frozen RTL. ``make eco-rtl`` applies all nine to copies of ``rtl/`` and ``tb/`` and runs
+the drop-counter, scheduler, FIFO cut, idle-marker, port rules, counter-0, sequence rules,
+rollback, collisions, rollback-flush, playout-priority, reset and bench checks on them, the two
+added runs included (run record Drop-counter RTL patch, and Own checks after release 1.1,
+sections Egress faults that passed the FIFO cut test, Faults that passed the bench and every
+directed test, Sequence faults and two departures, Bench end checks, and Patches for the
+rollback against a flush and the playout's priority). No patch answers one more departure: the
+RTL accepts a packet for a slot that still waits for the flush walk (section
+Resynchronization).
