@@ -98,63 +98,65 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge takes each access in its setup phase and ends it with apb_pready, which the master samples in the access phase, so the slave needs no penable"
 
-# Faults of the project's own checks. Each build writes a damaged copy under build/faults/, and the
-# command checks that copy once it exists, else the flow's own file, so the clean run passes.
+# Faults of the project's own checks. Each build writes a damaged copy under build/faults/ and marks it
+# with the checkout it was planted in (tests/cases/planted). The command checks that copy where the mark
+# names its own checkout, else the flow's own file, so the clean run passes even where a trial left a
+# damaged copy in the build folder that the sign-off command copies.
 
 [[fault]]
 name = "hold_chain"
-build = "python3 tests/cases/hold_chain.py"
-command = "def=build/faults/hold_chain/6_final.def; test -f $def || def=build/flow/6_final.def; REPORT_MODES=func scripts/hold_report $def build/flow/6_final.spef"
+build = "python3 tests/cases/hold_chain.py && python3 tests/cases/planted mark hold_chain"
+command = "def=build/flow/6_final.def; if python3 tests/cases/planted check hold_chain; then def=build/faults/hold_chain/6_final.def; fi; REPORT_MODES=func scripts/hold_report $def build/flow/6_final.spef"
 says = "hold_report: hold-repair cells take"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
 
 [[fault]]
 name = "clock_early_tap"
-build = "python3 tests/cases/clock_early_tap.py"
-command = "def=build/faults/clock_early_tap/6_final.def; test -f $def || def=build/flow/6_final.def; REPORT_MODES=func scripts/clock_report $def build/flow/6_final.spef"
+build = "python3 tests/cases/clock_early_tap.py && python3 tests/cases/planted mark clock_early_tap"
+command = "def=build/flow/6_final.def; if python3 tests/cases/planted check clock_early_tap; then def=build/faults/clock_early_tap/6_final.def; fi; REPORT_MODES=func scripts/clock_report $def build/flow/6_final.spef"
 says = "clock_report: clk_pkt skew"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
 
 [[fault]]
 name = "slvt_swap"
-build = "python3 tests/cases/slvt_swap.py"
-command = "def=build/faults/slvt_swap/6_final.def; test -f $def || def=build/flow/6_final.def; python3 scripts/cell_report build/flow/2_1_floorplan.def $def"
+build = "python3 tests/cases/slvt_swap.py && python3 tests/cases/planted mark slvt_swap"
+command = "def=build/flow/6_final.def; if python3 tests/cases/planted check slvt_swap; then def=build/faults/slvt_swap/6_final.def; fi; python3 scripts/cell_report build/flow/2_1_floorplan.def $def"
 says = "FAIL  slvt_share"
 needs = ["build/flow/2_1_floorplan.def", "build/flow/6_final.def"]
 
 [[fault]]
 name = "core_cut"
-build = "python3 tests/cases/core_cut.py"
-command = "def=build/faults/core_cut/2_1_floorplan.def; test -f $def || def=build/flow/2_1_floorplan.def; python3 scripts/cell_report $def build/flow/6_final.def"
+build = "python3 tests/cases/core_cut.py && python3 tests/cases/planted mark core_cut"
+command = "def=build/flow/2_1_floorplan.def; if python3 tests/cases/planted check core_cut; then def=build/faults/core_cut/2_1_floorplan.def; fi; python3 scripts/cell_report $def build/flow/6_final.def"
 says = "FAIL  start_utilization"
 needs = ["build/flow/2_1_floorplan.def", "build/flow/6_final.def"]
 
 [[fault]]
 name = "macro_turned"
-build = "python3 tests/cases/macro_turned.py"
-command = "def=build/faults/macro_turned/3_3_place.def; test -f $def || def=build/flow/3_3_place.def; python3 scripts/check_floorplan $def"
+build = "python3 tests/cases/macro_turned.py && python3 tests/cases/planted mark macro_turned"
+command = "def=build/flow/3_3_place.def; if python3 tests/cases/planted check macro_turned; then def=build/faults/macro_turned/3_3_place.def; fi; python3 scripts/check_floorplan $def"
 says = "FAIL  macro orientation"
 needs = ["build/flow/3_3_place.def"]
 
 [[fault]]
 name = "scan_cut"
-build = "python3 tests/cases/scan_cut.py"
-command = "netlist=build/faults/scan_cut/6_final.v; test -f $netlist || netlist=build/flow/6_final.v; make -f tools/sim.mk scan-shift SCAN_NETLIST=$netlist SCAN_DIR=build/faults/scan_cut/sim SCAN_RECORD=build/flow/3_1_scan.log"
+build = "python3 tests/cases/scan_cut.py && python3 tests/cases/planted mark scan_cut"
+command = "netlist=build/flow/6_final.v; if python3 tests/cases/planted check scan_cut; then netlist=build/faults/scan_cut/6_final.v; fi; make -f tools/sim.mk scan-shift SCAN_NETLIST=$netlist SCAN_DIR=build/faults/scan_cut/sim SCAN_RECORD=build/flow/3_1_scan.log"
 says = "scan shift: 15 passed, 1 failed"
 needs = ["build/flow/6_final.v"]
 
 [[fault]]
 name = "reset_dropped"
-build = "tclsh tests/cases/reset_dropped.tcl"
-command = "rtl=build/faults/reset_dropped/rtl; test -d $rtl || rtl=rtl; make -f tools/sim.mk xcheck XCHECK_RTL_DIR=$rtl XCHECK_DIR=build/faults/reset_dropped/sim"
+build = "tclsh tests/cases/reset_dropped.tcl && python3 tests/cases/planted mark reset_dropped"
+command = "rtl=rtl; if python3 tests/cases/planted check reset_dropped; then rtl=build/faults/reset_dropped/rtl; fi; make -f tools/sim.mk xcheck XCHECK_RTL_DIR=$rtl XCHECK_DIR=build/faults/reset_dropped/sim"
 says = "odu_valid is x"
 
 [[fault]]
 name = "def_cut"
-build = "python3 tests/cases/def_cut.py"
-command = "def=build/faults/def_cut/6_final.def; test -f $def || def=build/flow/6_final.def; mkdir -p build/faults/def_cut && scripts/worst_paths $def build/flow/6_final.spef build/faults/def_cut/worst_paths.rst"
+build = "python3 tests/cases/def_cut.py && python3 tests/cases/planted mark def_cut"
+command = "def=build/flow/6_final.def; if python3 tests/cases/planted check def_cut; then def=build/faults/def_cut/6_final.def; fi; mkdir -p build/faults/def_cut && scripts/worst_paths $def build/flow/6_final.spef build/faults/def_cut/worst_paths.rst"
 says = "FAIL  worst_paths: the func setup at SS session failed"
 needs = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 release = true
@@ -167,36 +169,36 @@ says = "scheduler class: 0 passed, 4 failed"
 
 [[fault]]
 name = "model_timing"
-build = "python3 tests/cases/model_timing.py"
-command = "dir=build/faults/model_timing/handoff; test -d $dir || dir=build/handoff; make handoff-check HANDOFF_DIR=$dir"
+build = "python3 tests/cases/model_timing.py && python3 tests/cases/planted mark model_timing"
+command = "dir=build/handoff; if python3 tests/cases/planted check model_timing; then dir=build/faults/model_timing/handoff; fi; make handoff-check HANDOFF_DIR=$dir"
 says = "check: FAIL timing SS: input apb_psel from pclk"
 needs = ["build/flow/6_final.def", "build/handoff/minehead_iwf.v", "build/handoff/minehead_iwf.gds", "build/handoff/minehead_iwf.spef"]
 
 [[fault]]
 name = "sdc_unmatched"
-build = "python3 tests/cases/sdc_unmatched.py"
-command = "sdc=build/faults/sdc_unmatched/func.sdc; test -f $sdc || sdc=constraints/func.sdc; mkdir -p build/faults/sdc_unmatched && make check-stage CHECK_SDC=$sdc CHECK_LOG=build/faults/sdc_unmatched/check_stage.log"
+build = "python3 tests/cases/sdc_unmatched.py && python3 tests/cases/planted mark sdc_unmatched"
+command = "sdc=constraints/func.sdc; if python3 tests/cases/planted check sdc_unmatched; then sdc=build/faults/sdc_unmatched/func.sdc; fi; mkdir -p build/faults/sdc_unmatched && make check-stage CHECK_SDC=$sdc CHECK_LOG=build/faults/sdc_unmatched/check_stage.log"
 says = "port 'pkt_tuser' not found"
 needs = ["build/flow/3_2_global_place.def"]
 
 [[fault]]
 name = "route_short"
-build = "python3 tests/cases/route_short.py"
-command = "dir=build/faults/route_short; test -f $dir/5_3_eco.def || { dir=build/faults/route_short_clean; mkdir -p $dir && cp build/flow/5_3_eco.def $dir/; }; make finish-stage FLOW_DIR=$dir"
+build = "python3 tests/cases/route_short.py && python3 tests/cases/planted mark route_short"
+command = "if python3 tests/cases/planted check route_short; then dir=build/faults/route_short; else dir=build/faults/route_short_clean; mkdir -p $dir && cp build/flow/5_3_eco.def $dir/; fi; make finish-stage FLOW_DIR=$dir"
 says = "finish: routing rule violations"
 needs = ["build/flow/5_3_eco.def"]
 
 [[fault]]
 name = "clock_pin_cut"
-build = "python3 tests/cases/clock_pin_cut.py"
-command = "dir=build/faults/clock_pin_cut; test -f $dir/3_2_global_place.def || dir=build/flow; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/clock_pin_cut.log"
+build = "python3 tests/cases/clock_pin_cut.py && python3 tests/cases/planted mark clock_pin_cut"
+command = "dir=build/flow; if python3 tests/cases/planted check clock_pin_cut; then dir=build/faults/clock_pin_cut; fi; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/clock_pin_cut.log"
 says = "unconstrained endpoints"
 needs = ["build/flow/3_2_global_place.def"]
 
 [[fault]]
 name = "supply_cut"
-build = "python3 tests/cases/supply_cut.py"
-command = "dir=build/faults/supply_cut; test -f $dir/3_2_global_place.def || dir=build/flow; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/supply_cut.log"
+build = "python3 tests/cases/supply_cut.py && python3 tests/cases/planted mark supply_cut"
+command = "dir=build/flow; if python3 tests/cases/planted check supply_cut; then dir=build/faults/supply_cut; fi; mkdir -p build/faults && make check-stage FLOW_DIR=$dir CHECK_LOG=build/faults/supply_cut.log"
 says = "supply pins unconnected"
 needs = ["build/flow/3_2_global_place.def"]
 
