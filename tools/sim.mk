@@ -14,7 +14,8 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --bui
   --timescale 1ns/1ps
 
 .PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
-  bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority
+  bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority \
+  playout-rules walk-eligibility
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -352,6 +353,53 @@ rollback-flush:
 playout-priority:
 	@$(call collisions_run,$(PLAYOUT_PRIORITY_DIR))
 	$(call collisions_line_judge,$(PLAYOUT_PRIORITY_DIR),playout priority,playout-priority)
+
+# Directed test of the playout's scheduler, frame alignment and room rules. playout-rules passes only if
+# the simulator ends with 0 and the one result line counts every case passed; walk-eligibility runs it in
+# a folder of its own and judges only its line.
+PLAYOUT_RULES_DIR ?= build/playout_rules
+PLAYOUT_RULES_RTL_DIR ?= rtl
+PLAYOUT_RULES_TIMEOUT ?= 120
+PLAYOUT_RULES_CASES := 13
+PLAYOUT_RULES_RTL = $(patsubst rtl/%,$(PLAYOUT_RULES_RTL_DIR)/%,$(RTL_FILES))
+WALK_ELIGIBILITY_DIR ?= build/walk_eligibility
+
+define playout_rules_run
+	$(call kit_copies,$(1))
+	timeout $(PLAYOUT_RULES_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(1)/cache -f tests/playout_rules.f \
+	  -v $(1)/fakeram7_256x256.v -v $(1)/fakeram7_256x32.v $(1)/cell_names.v \
+	  $(PLAYOUT_RULES_RTL) --top playout_rules_tb --seed $(SIM_SEED) > $(1)/playout_rules.log 2>&1; \
+	echo $$? > $(1)/playout_rules.code
+endef
+
+playout-rules:
+	@$(call playout_rules_run,$(PLAYOUT_RULES_DIR))
+	@log=$(PLAYOUT_RULES_DIR)/playout_rules.log; code=$$(cat $(PLAYOUT_RULES_DIR)/playout_rules.code); \
+	results=$$(grep -c '^playout rules: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^playout rules: $(PLAYOUT_RULES_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^playout rules:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^playout rules:' $$log; \
+	  [ $$code -ne 124 ] || echo "playout-rules: time-out after $(PLAYOUT_RULES_TIMEOUT) s"; \
+	  echo "playout-rules: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+walk-eligibility:
+	@$(call playout_rules_run,$(WALK_ELIGIBILITY_DIR))
+	@log=$(WALK_ELIGIBILITY_DIR)/playout_rules.log; code=$$(cat $(WALK_ELIGIBILITY_DIR)/playout_rules.code); \
+	lines=$$(grep -c '^walk eligibility: ' $$log); \
+	grep '^walk eligibility: \|^playout rules:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^walk eligibility: PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "walk-eligibility: time-out after $(PLAYOUT_RULES_TIMEOUT) s"; \
+	  echo "walk-eligibility: failed; the simulator ended with $$code, $$lines such lines in $$log"; \
+	  exit 1; \
+	fi
 
 # Bench with the RTL's assertions, in four states
 BENCH_DIR ?= build/bench_assert
