@@ -239,6 +239,8 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) collisions || status=1; \
 	$(MAKE) rollback-flush || status=1; \
 	$(MAKE) playout-priority || status=1; \
+	$(MAKE) playout-rules || status=1; \
+	$(MAKE) walk-eligibility || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
@@ -267,8 +269,8 @@ bench-more:
 	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes" BENCH_RUN_COUNT=14
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
-# simulator's checks of the RTL on those copies. make walk-duplicate is not among them: no patch answers
-# it yet. A hunk whose context does not match in full stops the target. Every check runs, and the target
+# simulator's checks of the RTL on those copies. make walk-duplicate and make walk-eligibility are not
+# among them: no patch answers them yet. A hunk whose context does not match in full stops the target. Every check runs, and the target
 # fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
@@ -295,6 +297,7 @@ eco-rtl:
 	$(MAKE) collisions COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl COLLISIONS_DIR=$(ECO_RTL_DIR)/collisions || status=1; \
 	$(MAKE) rollback-flush COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FLUSH_DIR=$(ECO_RTL_DIR)/rollback_flush || status=1; \
 	$(MAKE) playout-priority COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_PRIORITY_DIR=$(ECO_RTL_DIR)/playout_priority || status=1; \
+	$(MAKE) playout-rules PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_RULES_DIR=$(ECO_RTL_DIR)/playout_rules || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \

@@ -764,6 +764,11 @@ Open
   duplicate. No segment is lost, and the packet is played. The check (``make
   walk-duplicate``) stands as an open sign-off item; whether the RTL or the specification
   changes is open.
+* A resynchronized flow can be picked while the flush engine still walks its old window, where
+  the specification, section Playout, keeps a flow that is being flushed from a pick. In the
+  directed test the flow was picked twice during the 17 cycles of its walk, and its segments
+  were played whole; no segment is lost. The check (``make walk-eligibility``) stands as an open sign-off item;
+  whether the RTL or the specification changes is open.
 * A packet found malformed at its end whose rollback lands after its flow's disable, up to and
   in the cycle in which the flush reaches the flow, frees its segment without counting it as
   flushed, so counter 15 is one short of the specifications' count. No segment is lost. The
