@@ -282,7 +282,12 @@ the flush walk, which no bench run fails on (run record, section Sequence faults
 departures). The directed test ``make collisions`` sweeps each rule of the interface
 specification, section Where requests meet, cycle by cycle; it found the frozen RTL not counting
 a rollback that meets a disable's flush as flushed and letting a register read or clear move a
-playout commit (run record, section Requests that meet).
+playout commit (run record, section Requests that meet). Five faults of the scheduler's classes
+and rotation and of the room rule passed every run or moved only the FIFO cut test's figures;
+the directed test ``make playout-rules`` catches them, and it found the frozen RTL picking a
+resynchronized flow during its flush walk (run record, section Scheduler, frame and room
+faults). The bench's own end checks, a drain that times out and AIS segments left unplaced,
+stand in a bench patch (run record, section Bench end checks).
 The bench's reference model also counts a packet whose label only a disabled flow holds as a
 disabled-flow drop, as the frozen RTL does and the interface specification does not, and its
 scoreboard checks the unknown-label count (counter 6) only as
