@@ -269,13 +269,13 @@ bench-more:
 	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes" BENCH_RUN_COUNT=14
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
-# simulator's checks of the RTL on those copies. make walk-duplicate and make walk-eligibility are not
-# among them: no patch answers them yet. A hunk whose context does not match in full stops the target. Every check runs, and the target
+# simulator's checks of the RTL on those copies, the lines of every departure of the frozen RTL included.
+# A hunk whose context does not match in full stops the target. Every check runs, and the target
 # fails if any of them failed.
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
   eco/bench_more_runs.patch eco/count_at_tlast.patch eco/rollback_first.patch eco/bench_drain_end.patch \
-  eco/rollback_flush.patch eco/playout_priority.patch
+  eco/rollback_flush.patch eco/playout_priority.patch eco/walk_eligibility.patch eco/walk_duplicate.patch
 
 .PHONY: eco-rtl
 eco-rtl:
@@ -294,10 +294,12 @@ eco-rtl:
 	$(MAKE) tlast-count PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl TLAST_COUNT_DIR=$(ECO_RTL_DIR)/tlast_count || status=1; \
 	$(MAKE) sequence-rules SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl SEQUENCE_RULES_DIR=$(ECO_RTL_DIR)/sequence_rules || status=1; \
 	$(MAKE) rollback-first SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FIRST_DIR=$(ECO_RTL_DIR)/rollback_first || status=1; \
+	$(MAKE) walk-duplicate SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl WALK_DUPLICATE_DIR=$(ECO_RTL_DIR)/walk_duplicate || status=1; \
 	$(MAKE) collisions COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl COLLISIONS_DIR=$(ECO_RTL_DIR)/collisions || status=1; \
 	$(MAKE) rollback-flush COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FLUSH_DIR=$(ECO_RTL_DIR)/rollback_flush || status=1; \
 	$(MAKE) playout-priority COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_PRIORITY_DIR=$(ECO_RTL_DIR)/playout_priority || status=1; \
 	$(MAKE) playout-rules PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_RULES_DIR=$(ECO_RTL_DIR)/playout_rules || status=1; \
+	$(MAKE) walk-eligibility PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl WALK_ELIGIBILITY_DIR=$(ECO_RTL_DIR)/walk_eligibility || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
