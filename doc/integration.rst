@@ -743,6 +743,15 @@ eco-rtl`` applies them with the other patches and passes, both checks included. 
 synthesized or timed (run record Own checks after release 1.1, section Patches for the
 rollback against a flush and the playout's priority).
 
+For the two departures around a resynchronization's flush walk (section Open) either the RTL or
+the specification may change, which is open. The RTL's fixes are ready as
+``eco/walk_eligibility.patch``, which holds a flow whose old window is being walked as if a
+packet of it were in the sequence loop, so it is not picked, and ``eco/walk_duplicate.patch``,
+which judges a slot that the walk still holds as taken in the sequence decision. ``make
+eco-rtl`` applies them with the other patches and passes, both checks included. They were not
+synthesized or timed (run record Own checks after release 1.1, section Patches for the
+resynchronization walk).
+
 
 Open
 ----
@@ -763,12 +772,13 @@ Open
   and counted as a misorder, where the specification, section Resynchronization, drops it as a
   duplicate. No segment is lost, and the packet is played. The check (``make
   walk-duplicate``) stands as an open sign-off item; whether the RTL or the specification
-  changes is open.
+  changes is open, and the RTL's fix is ready (section ECOs).
 * A resynchronized flow can be picked while the flush engine still walks its old window, where
   the specification, section Playout, keeps a flow that is being flushed from a pick. In the
   directed test the flow was picked twice during the 17 cycles of its walk, and its segments
-  were played whole; no segment is lost. The check (``make walk-eligibility``) stands as an open sign-off item;
-  whether the RTL or the specification changes is open.
+  were played whole; no segment is lost. The check (``make walk-eligibility``) stands as an open
+  sign-off item; whether the RTL or the specification changes is open, and the RTL's fix is
+  ready (section ECOs).
 * A packet found malformed at its end whose rollback lands after its flow's disable, up to and
   in the cycle in which the flush reaches the flow, frees its segment without counting it as
   flushed, so counter 15 is one short of the specifications' count. No segment is lost. The

@@ -371,7 +371,8 @@ where noted below.
      - 0
      - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 flushing, others 0. While
        started is 0, base has no meaning: after an enable it may still show the flow's
-       earlier base.
+       earlier base. Flushing is set from a disable to the end of its flush; the walk of
+       a resynchronization does not set it.
    * - 0x800 + 4f
      - ``FLOW_LOST[f]``
      - RO

@@ -1072,13 +1072,16 @@ register read or an enable's clear that moves a playout commit (the interface sp
 section Where requests meet) as ``eco/rollback_flush.patch`` and ``eco/playout_priority.patch``.
 ``eco/bench_more_runs.patch`` adds the bench runs ``frames`` and ``classes``, and
 ``eco/bench_drain_end.patch`` the end checks of every run; ``make bench-more`` also runs both on
-the frozen RTL. ``make eco-rtl`` applies all nine to copies of ``rtl/`` and ``tb/`` and runs
+the frozen RTL. ``make eco-rtl`` applies all of them to copies of ``rtl/`` and ``tb/`` and runs
 the drop-counter, scheduler, FIFO cut, idle-marker, port rules, counter-0, sequence rules,
 rollback, collisions, rollback-flush, playout-priority, playout rules, reset and bench checks on
 them, the two added runs included (run record Drop-counter RTL patch, and Own checks after release 1.1,
 sections Egress faults that passed the FIFO cut test, Faults that passed the bench and every
 directed test, Sequence faults and two departures, Bench end checks, and Patches for the
-rollback against a flush and the playout's priority). No patch answers two more departures,
-both of the resynchronization's flush walk: the RTL accepts a packet for a slot that still
-waits for the walk (section Resynchronization), and it picks the flow while the walk runs
-(section Playout).
+rollback against a flush and the playout's priority). The RTL also departs twice around the
+resynchronization's flush walk: it accepts a packet for a slot that still waits for the walk
+(section Resynchronization), and it picks the flow while the walk runs (section Playout).
+Either the RTL or this specification may change there, which is open; the RTL's fixes stand
+ready as ``eco/walk_duplicate.patch`` and ``eco/walk_eligibility.patch``, and with all eleven
+patches ``make eco-rtl`` also passes ``make walk-duplicate`` and ``make walk-eligibility``
+(run record, section Patches for the resynchronization walk).
