@@ -307,6 +307,28 @@ eco-rtl:
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_more BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2 || status=1; \
 	exit $$status
 
+# Synthesis of a copy with every patch of ECO_RTL_PATCHES, beside the frozen RTL's netlist, and the setup
+# slack of both netlists at SS with ideal clocks and no wires at the registers that the patches touch
+# (scripts/netlist_slack.tcl). A comparison before layout, not a sign-off of the patches.
+ECO_SYNTH_DIR := build/eco_synth
+ECO_SLACK_PATTERNS := *decision_taken* *in_loop* *release_flushed* *g_flow*base_ready*
+
+.PHONY: eco-synth
+eco-synth: $(FLOW_DIR)/synth.v
+	rm -rf $(ECO_SYNTH_DIR)/rtl $(ECO_SYNTH_DIR)/tb
+	mkdir -p $(ECO_SYNTH_DIR)
+	cp -r rtl tb $(ECO_SYNTH_DIR)
+	for file in $(abspath $(ECO_RTL_PATCHES)); do \
+	  patch -p1 -d $(ECO_SYNTH_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+	done
+	$(MAKE) synth FLOW_DIR=$(ECO_SYNTH_DIR)/flow RTL_FILES="$(patsubst rtl/%,$(ECO_SYNTH_DIR)/rtl/%,$(RTL_FILES))"
+	for netlist in $(FLOW_DIR)/synth.v $(ECO_SYNTH_DIR)/flow/synth.v; do \
+	  echo "netlist $$netlist"; \
+	  NETLIST=$$netlist SDC=$(SDC_FUNC) PATTERNS="$(ECO_SLACK_PATTERNS)" sta -no_splash -exit scripts/netlist_slack.tcl \
+	    > $(ECO_SYNTH_DIR)/slack.log 2>&1 || { cat $(ECO_SYNTH_DIR)/slack.log; exit 1; }; \
+	  grep 'registers, worst\|whole netlist\|FAIL' $(ECO_SYNTH_DIR)/slack.log; \
+	done
+
 # CI: the bench with coverage and mutants, the flow through global placement with its checks,
 # equivalence of that netlist with the RTL, and the early sign-off run on it. Every step runs, and
 # the last line counts them.
