@@ -718,19 +718,19 @@ cells, so the ECO would be small. The released views still count as the frozen R
 The fix of the ODU markers while ``odu_valid`` is low (section Open) is ready as
 ``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each
 gains a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies
-it with the other two and passes. It was not synthesized or timed, and the sign-off command's
+it with the other two and passes. It was not laid out or signed off, and the sign-off command's
 checks were not run on it (run record Own checks after release 1.1, section Egress faults that
 passed the FIFO cut test).
 
 The fix of counter 0 for a packet without ``pkt_tlast`` on word 4 (section Open) is ready as
 ``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle
 after each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and passes. It was
-not synthesized or timed (run record Own checks after release 1.1, section Faults that passed
+not laid out or signed off (run record Own checks after release 1.1, section Faults that passed
 the bench and every directed test).
 
 The fix of a rolled-back first packet (section Open) is ready as ``eco/rollback_first.patch``,
 which keeps the flow started. ``make eco-rtl`` applies it with the other patches and passes. It
-was not synthesized or timed (run record Own checks after release 1.1, section Sequence faults
+was not laid out or signed off (run record Own checks after release 1.1, section Sequence faults
 and two departures).
 
 The fixes of a rollback that meets a disable's flush and of the playout's priority on the
@@ -740,8 +740,13 @@ set as flushed; the second keeps a register read or clear off the context macro 
 could commit, and lets a commit start in a counter read's second cycle. With them the
 latency at depth 1 is unchanged (13.862 to 14.956 ns in the ports' rules test). ``make
 eco-rtl`` applies them with the other patches and passes, both checks included. They were not
-synthesized or timed (run record Own checks after release 1.1, section Patches for the
+laid out or signed off (run record Own checks after release 1.1, section Patches for the
 rollback against a flush and the playout's priority).
+
+A synthesis of the copy with all eleven patches gave 38,973 cells against the frozen RTL's
+38,732 and, by the synthesis's own layout estimate, the 941 ps clock met with 20 ps to spare
+against 19 ps; no patch was laid out or signed off (run record Own checks after release 1.1,
+section Synthesis of the patched copy).
 
 For the two departures around a resynchronization's flush walk (section Open) either the RTL or
 the specification may change, which is open. The RTL's fixes are ready as
@@ -749,7 +754,7 @@ the specification may change, which is open. The RTL's fixes are ready as
 packet of it were in the sequence loop, so it is not picked, and ``eco/walk_duplicate.patch``,
 which judges a slot that the walk still holds as taken in the sequence decision. ``make
 eco-rtl`` applies them with the other patches and passes, both checks included. They were not
-synthesized or timed (run record Own checks after release 1.1, section Patches for the
+laid out or signed off (run record Own checks after release 1.1, section Patches for the
 resynchronization walk).
 
 
