@@ -30,15 +30,18 @@ release 0537d33    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 release 537d517    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release 619facd    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 release 3daeabb    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+release 953b187    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 counter patch      patched synthesis        --      --    --       --       --    39,356 (syn) not recorded Drop-counter RTL patch
 patched RTL checks patched RTL checks, PASS --      --    --       --       --    --           --           Drop-counter RTL patch
+eleven patches     patched synthesis        --      --    --       --       --    38,973 (syn) not recorded Own checks after release 1.1
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
 the layout of release 1.1 in fresh clones. The first failed only on a planted fault's command.
 
-Cell counts are placed standard cells, but for the counter patch's row, which gives the
-synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy. Area
+Cell counts are placed standard cells, but for the two patched synthesis rows, which give the
+synthesized cells of the frozen RTL with ``eco/counter_drops.patch`` applied to a copy, and
+with all eleven RTL and bench patches (``make eco-synth``, against 38,732 for the frozen RTL). Area
 is the standard-cell area, and "not recorded" marks a run whose record does not give it. The
 core utilization was 56.6% on the first full pass and 56.3% on the final layout (s). The final
 layout's row comes from the sign-off run of commit 6617b60. The last row is ``signoff run
