@@ -718,9 +718,8 @@ cells, so the ECO would be small. The released views still count as the frozen R
 The fix of the ODU markers while ``odu_valid`` is low (section Open) is ready as
 ``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each
 gains a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies
-it with the other two and passes. It was not laid out or signed off, and the sign-off command's
-checks were not run on it (run record Own checks after release 1.1, section Egress faults that
-passed the FIFO cut test).
+it with the other patches and passes. It was not laid out or signed off (run record Own checks
+after release 1.1, section Egress faults that passed the FIFO cut test).
 
 The fix of counter 0 for a packet without ``pkt_tlast`` on word 4 (section Open) is ready as
 ``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle
@@ -743,10 +742,12 @@ eco-rtl`` applies them with the other patches and passes, both checks included. 
 laid out or signed off (run record Own checks after release 1.1, section Patches for the
 rollback against a flush and the playout's priority).
 
-A synthesis of the copy with all eleven patches gave 38,973 cells against the frozen RTL's
-38,732 and, by the synthesis's own layout estimate, the 941 ps clock met with 20 ps to spare
-against 19 ps; no patch was laid out or signed off (run record Own checks after release 1.1,
-section Synthesis of the patched copy).
+A synthesis of the copy with all eleven patches (``make eco-synth``) gave 38,973 cells against
+the frozen RTL's 38,732 and, by the synthesis's own layout estimate, the 941 ps clock met with
+20 ps to spare against 19 ps. The sign-off command's design, bench, coverage and mutant checks
+pass on a clone with every patch, with the frozen RTL's bench figures. No patch was laid out
+or signed off (run record Own checks after release 1.1, sections Synthesis of the patched copy
+and Sign-off's RTL checks on the patched copy).
 
 For the two departures around a resynchronization's flush walk (section Open) either the RTL or
 the specification may change, which is open. The RTL's fixes are ready as
