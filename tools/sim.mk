@@ -15,7 +15,7 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --bui
 
 .PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
   bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority \
-  playout-rules walk-eligibility
+  playout-rules walk-eligibility register-rules
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -398,6 +398,34 @@ walk-eligibility:
 	else \
 	  [ $$code -ne 124 ] || echo "walk-eligibility: time-out after $(PLAYOUT_RULES_TIMEOUT) s"; \
 	  echo "walk-eligibility: failed; the simulator ended with $$code, $$lines such lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Directed test of the register map, the label lookup and the packet header's fields. register-rules
+# passes only if the simulator ends with 0 and the one result line counts every case passed.
+REGISTER_RULES_DIR ?= build/register_rules
+REGISTER_RULES_RTL_DIR ?= rtl
+REGISTER_RULES_TIMEOUT ?= 120
+REGISTER_RULES_CASES := 49
+REGISTER_RULES_RTL = $(patsubst rtl/%,$(REGISTER_RULES_RTL_DIR)/%,$(RTL_FILES))
+
+register-rules:
+	$(call kit_copies,$(REGISTER_RULES_DIR))
+	@timeout $(REGISTER_RULES_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(REGISTER_RULES_DIR)/cache -f tests/register_rules.f \
+	  -v $(REGISTER_RULES_DIR)/fakeram7_256x256.v -v $(REGISTER_RULES_DIR)/fakeram7_256x32.v \
+	  $(REGISTER_RULES_DIR)/cell_names.v $(REGISTER_RULES_RTL) --top register_rules_tb --seed $(SIM_SEED) \
+	  > $(REGISTER_RULES_DIR)/register_rules.log 2>&1; \
+	code=$$?; log=$(REGISTER_RULES_DIR)/register_rules.log; \
+	results=$$(grep -c '^register rules: [0-9]* passed, [0-9]* failed$$' $$log); \
+	if [ $$code -eq 0 ] && [ $$results -eq 1 ] && grep -q '^register rules: $(REGISTER_RULES_CASES) passed, 0 failed$$' $$log; then \
+	  grep '^register rules:' $$log; \
+	else \
+	  grep '^FAIL \|^ERROR' $$log | head -n 40; \
+	  [ $$results -eq 1 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  grep '^register rules:' $$log; \
+	  [ $$code -ne 124 ] || echo "register-rules: time-out after $(REGISTER_RULES_TIMEOUT) s"; \
+	  echo "register-rules: the simulator ended with $$code, $$results result lines in $$log"; \
 	  exit 1; \
 	fi
 
