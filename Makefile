@@ -241,6 +241,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) playout-priority || status=1; \
 	$(MAKE) playout-rules || status=1; \
 	$(MAKE) walk-eligibility || status=1; \
+	$(MAKE) register-rules || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
@@ -300,6 +301,7 @@ eco-rtl:
 	$(MAKE) playout-priority COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_PRIORITY_DIR=$(ECO_RTL_DIR)/playout_priority || status=1; \
 	$(MAKE) playout-rules PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_RULES_DIR=$(ECO_RTL_DIR)/playout_rules || status=1; \
 	$(MAKE) walk-eligibility PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl WALK_ELIGIBILITY_DIR=$(ECO_RTL_DIR)/walk_eligibility || status=1; \
+	$(MAKE) register-rules REGISTER_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl REGISTER_RULES_DIR=$(ECO_RTL_DIR)/register_rules || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=$(ECO_RTL_DIR)/rtl XCHECK_DIR=$(ECO_RTL_DIR)/xcheck || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
