@@ -286,8 +286,10 @@ playout commit (run record, section Requests that meet). Five faults of the sche
 and rotation and of the room rule passed every run or moved only the FIFO cut test's figures;
 the directed test ``make playout-rules`` catches them, and it found the frozen RTL picking a
 resynchronized flow during its flush walk (run record, section Scheduler, frame and room
-faults). The bench's own end checks, a drain that times out and AIS segments left unplaced,
-stand in a bench patch (run record, section Bench end checks).
+faults). Nine faults of the register map, the label lookup and the header's fields passed every
+run too; the directed test ``make register-rules`` catches them (run record, section Register,
+label and header faults). The bench's own end checks, a drain that times out and AIS segments
+left unplaced, stand in a bench patch (run record, section Bench end checks).
 The bench's reference model also counts a packet whose label only a disabled flow holds as a
 disabled-flow drop, as the frozen RTL does and the interface specification does not, and its
 scoreboard checks the unknown-label count (counter 6) only as
