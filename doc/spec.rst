@@ -337,11 +337,12 @@ Scheduler
 ~~~~~~~~~
 
 The playout writes at most one segment every 8 cycles into the FIFO, since a segment is
-eight ODU words and the FIFO takes one a cycle, so the segments' first words are at least 8
-cycles apart. The scheduler starts a segment only while the egress reports room (section
-Egress) and no started segment waits in the playout's pending register. A start can
-therefore come as little as 4 cycles after the one before, while that one's words are still
-being read; the new segment then waits for the FIFO. Every eligible flow gets an urgency class, and the scheduler picks from the
+eight ODU words and the FIFO takes one a cycle, so the segments' first words are at least
+8 cycles apart. The scheduler starts a segment only while the egress reports room (section
+Egress) and no started segment waits in the playout's pending register. A start's context
+update takes 4 cycles, so a start can come as little as 4 cycles after the one before,
+while that one's words are still being read; the new segment then waits in the pending
+register. Every eligible flow gets an urgency class, and the scheduler picks from the
 highest class, round-robin within the class with one rotating pointer. The pick takes two
 cycles. The first registers the eligible flows of the highest class, and the second picks
 one of them, rotating from the flow after the last one started. The start then checks the
