@@ -202,6 +202,62 @@ command = "dir=build/flow; if python3 tests/cases/planted check supply_cut; then
 says = "supply pins unconnected"
 needs = ["build/flow/3_2_global_place.def"]
 
+# Faults of the directed tests and the bench's own checks, each a patch of the RTL or the bench
+
+[[fault]]
+name = "reset_one_stage"
+patch = "tests/cases/reset_one_stage.patch"
+command = "make -f tools/sim.mk port-rules PORT_RULES_DIR=build/faults/reset_one_stage/sim"
+says = "FAIL pkt_tready after rst_pkt_n falls"
+
+[[fault]]
+name = "pointer_on_hold"
+patch = "tests/cases/pointer_on_hold.patch"
+command = "make -f tools/sim.mk sequence-rules SEQUENCE_RULES_DIR=build/faults/pointer_on_hold/sim"
+says = "sequence rules: 42 passed, 1 failed"
+
+[[fault]]
+name = "recheck_unstarted"
+patch = "tests/cases/recheck_unstarted.patch"
+command = "make -f tools/sim.mk collisions COLLISIONS_DIR=build/faults/recheck_unstarted/sim"
+says = "collisions: 190 passed, 2 failed"
+
+[[fault]]
+name = "top_class_started"
+patch = "tests/cases/top_class_started.patch"
+command = "make -f tools/sim.mk playout-rules PLAYOUT_RULES_DIR=build/faults/top_class_started/sim"
+says = "FAIL a flow of depth 1 served beside a span-15 flow"
+
+[[fault]]
+name = "config_alias"
+patch = "tests/cases/config_alias.patch"
+command = "make -f tools/sim.mk register-rules REGISTER_RULES_DIR=build/faults/config_alias/sim"
+says = "register rules: 44 passed, 5 failed"
+
+[[fault]]
+name = "realign_unaligned"
+patch = "tests/cases/realign_unaligned.patch"
+command = "make -f tools/sim.mk fifo-cut FIFO_CUT_DIR=build/faults/realign_unaligned/sim"
+says = "fifo cut: 49 passed, 1 failed"
+
+[[fault]]
+name = "spilled_mfas"
+patch = "tests/cases/spilled_mfas.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/spilled_mfas/bench_more"
+says = "AIS content differs"
+
+[[fault]]
+name = "free_count_rollback"
+patch = "tests/cases/free_count_rollback.patch"
+command = "make -f tools/sim.mk bench-assert BENCH_DIR=build/faults/free_count_rollback/sim"
+says = "count_matches_map"
+
+[[fault]]
+name = "errors_uncounted"
+patch = "tests/cases/errors_uncounted.patch"
+command = "make -f tools/sim.mk bench-faults BENCH_FAULT_DIR=build/faults/errors_uncounted/sim"
+says = "passed the bench"
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
