@@ -62,3 +62,18 @@ define prove_equivalence
 	  > $(realpath $(FLOW_DIR))/equivalence/job.yaml
 	cd $(realpath $(FLOW_DIR))/equivalence && $(EQUIVALENCE) --config job.yaml > check.log 2>&1
 endef
+
+# Points whose next state differs between two netlists of the same RTL's synthesis ($(1) the frozen
+# netlist, $(2) a patched one, $(3) a real folder), registers paired by name. The checker exits with 1
+# on a difference, which is the expected answer here; the verdict and the count of differing points go
+# to $(3)/points.txt, and a run that gives neither fails.
+define count_changed_points
+	rm -rf $(3) && mkdir -p $(3)/inputs
+	cp $(1) $(3)/inputs/frozen.v && cp $(2) $(3)/inputs/patched.v
+	cd $(3) && $(EQUIVALENCE) inputs/frozen.v inputs/patched.v --top minehead_iwf \
+	  $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --paired --clock clk_pkt --clock clk_odu --clock pclk \
+	  --const scan_en=0 --const scan_mode=0 --const scan_clk=0 --report report.json --log check.log \
+	  --threads $(THREADS) --wall 1800 > run.log 2>&1; echo $$? > exit_code
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print(report["verdict"], report["diagnosis"]["failing_found"])' $(3)/report.json > $(3)/points.txt
+endef
