@@ -331,6 +331,37 @@ eco-synth: $(FLOW_DIR)/synth.v
 	  grep 'registers, worst\|whole netlist\|FAIL' $(ECO_SYNTH_DIR)/slack.log; \
 	done
 
+# Size of a functional ECO for each RTL patch alone and for all of them: a synthesis of each patched copy,
+# the points whose next state differs from the frozen RTL's netlist (an exact count where the registers
+# pair, from the equivalence checker), and the endpoints and cells that random simulation of both
+# netlists finds changed (scripts/eco_cones, a lower bound). A report, not a check of the patches.
+ECO_SIZE_DIR := build/eco_size
+ECO_SIZE_PATCHES := $(filter-out eco/bench_%,$(ECO_RTL_PATCHES))
+ECO_SIZE_VECTORS := 32768
+
+.PHONY: eco-size
+eco-size: $(FLOW_DIR)/synth.v
+	$(MAKE) eco-synth
+	mkdir -p $(ECO_SIZE_DIR)
+	for file in $(ECO_SIZE_PATCHES) all; do \
+	  name=$$(basename $$file .patch); dir=$(ECO_SIZE_DIR)/$$name; \
+	  if [ $$name = all ]; then mkdir -p $$dir; netlist=$(ECO_SYNTH_DIR)/flow/synth.v; else \
+	    rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && \
+	    patch -p1 -d $$dir --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $$file) > $$dir/patch.log || exit 1; \
+	    $(MAKE) synth FLOW_DIR=$$dir/flow RTL_FILES="$$(echo $(RTL_FILES) | sed "s|rtl/|$$dir/rtl/|g")" || exit 1; \
+	    netlist=$$dir/flow/synth.v; fi; \
+	  $(MAKE) eco-size-one ECO_SIZE_NAME=$$name ECO_SIZE_NETLIST=$$netlist || exit 1; \
+	done
+	cat $(foreach name,$(basename $(notdir $(ECO_SIZE_PATCHES))) all,$(ECO_SIZE_DIR)/$(name)/line.txt) | tee $(ECO_SIZE_DIR)/table.txt
+
+.PHONY: eco-size-one
+eco-size-one:
+	mkdir -p $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME)
+	$(call count_changed_points,$(abspath $(FLOW_DIR))/synth.v,$(abspath $(ECO_SIZE_NETLIST)),$(realpath $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME))/points)
+	scripts/eco_cones $(FLOW_DIR)/synth.v $(ECO_SIZE_NETLIST) $(ECO_SIZE_VECTORS) > $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME)/cones.txt
+	printf '%-18s %s\n' $(ECO_SIZE_NAME) "$$(cat $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME)/points/points.txt) | $$(sed -n 's/^widened to every flow: //p' $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME)/cones.txt)" \
+	  > $(ECO_SIZE_DIR)/$(ECO_SIZE_NAME)/line.txt
+
 # CI: the bench with coverage and mutants, the flow through global placement with its checks,
 # equivalence of that netlist with the RTL, and the early sign-off run on it. Every step runs, and
 # the last line counts them.
