@@ -53,23 +53,29 @@ FAULT_LOGIC = """  // Planted faults, chosen by plusarg at run time (see tests/c
   assign take = out_valid & odu_ready & ~stuck & ~babble;
 """
 
-# Each edit's anchor must stand exactly once in the source
+# Each edit gives its anchor in the frozen RTL and, where it differs, in the RTL with the ECO patch that
+# holds the markers low while odu_valid is low. Exactly one of them must stand, and exactly once.
 EDITS = [
-    ("  assign take = out_valid & odu_ready;\n", FAULT_LOGIC),
-    ("  assign odu_valid = out_valid & ~fifo_reset;\n",
-     "  assign odu_valid = babble | (out_valid & ~fifo_reset & ~stuck);\n"),
-    ("  assign odu_sos = out_word.sos;\n",
-     "  assign odu_sos = babble ? (babble_word == 3'd0) : out_word.sos;\n"),
-    ("  assign odu_ais = out_word.ais;\n", "  assign odu_ais = babble | out_word.ais;\n"),
-    ("  assign odu_sof = out_word.sof;\n", "  assign odu_sof = ~babble & out_word.sof;\n"),
-    ("  assign odu_mfs = out_word.mfs;\n", "  assign odu_mfs = ~babble & out_word.mfs;\n"),
+    [("  assign take = out_valid & odu_ready;\n", FAULT_LOGIC)],
+    [("  assign odu_valid = out_valid & ~fifo_reset;\n",
+      "  assign odu_valid = babble | (out_valid & ~fifo_reset & ~stuck);\n")],
+    [("  assign odu_sos = out_word.sos;\n",
+      "  assign odu_sos = babble ? (babble_word == 3'd0) : out_word.sos;\n"),
+     ("  assign odu_sos = odu_valid & out_word.sos;\n",
+      "  assign odu_sos = odu_valid & (babble ? (babble_word == 3'd0) : out_word.sos);\n")],
+    [("  assign odu_ais = out_word.ais;\n", "  assign odu_ais = babble | out_word.ais;\n"),
+     ("  assign odu_ais = odu_valid & out_word.ais;\n", "  assign odu_ais = odu_valid & (babble | out_word.ais);\n")],
+    [("  assign odu_sof = out_word.sof;\n", "  assign odu_sof = ~babble & out_word.sof;\n"),
+     ("  assign odu_sof = odu_valid & out_word.sof;\n", "  assign odu_sof = odu_valid & ~babble & out_word.sof;\n")],
+    [("  assign odu_mfs = out_word.mfs;\n", "  assign odu_mfs = ~babble & out_word.mfs;\n"),
+     ("  assign odu_mfs = odu_valid & out_word.mfs;\n", "  assign odu_mfs = odu_valid & ~babble & out_word.mfs;\n")],
 ]
-for anchor, replacement in EDITS:
-    count = text.count(anchor)
-    if count != 1:
-        raise SystemExit(f"egress_faults: '{anchor.strip()}' stands {count} times in {source}, not once")
-    text = text.replace(anchor, replacement)
-
+for choices in EDITS:
+    found = [(anchor, replacement) for anchor, replacement in choices if anchor in text]
+    if len(found) != 1 or text.count(found[0][0]) != 1:
+        anchors = " or ".join(f"'{anchor.strip()}'" for anchor, _ in choices)
+        raise SystemExit(f"egress_faults: {anchors} does not stand exactly once in {source}")
+    text = text.replace(*found[0])
 os.makedirs(target_dir, exist_ok=True)
 for name in os.listdir(source_dir):
     if name.endswith(".sv") and name != "egress_read.sv":
