@@ -279,13 +279,16 @@ ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu
   eco/rollback_flush.patch eco/playout_priority.patch eco/walk_eligibility.patch eco/walk_duplicate.patch
 
 .PHONY: eco-rtl
-eco-rtl:
+.PHONY: eco-copy
+eco-copy:
 	rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb
 	mkdir -p $(ECO_RTL_DIR)
 	cp -r rtl tb $(ECO_RTL_DIR)
 	for file in $(abspath $(ECO_RTL_PATCHES)); do \
 	  patch -p1 -d $(ECO_RTL_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
+
+eco-rtl: eco-copy
 	status=0; \
 	$(MAKE) counter-race COUNTER_RTL_DIR=$(ECO_RTL_DIR)/rtl COUNTER_DIR=$(ECO_RTL_DIR)/counter_race || status=1; \
 	$(MAKE) scheduler-class SCHEDULER_RTL_DIR=$(ECO_RTL_DIR)/rtl SCHEDULER_DIR=$(ECO_RTL_DIR)/scheduler_class || status=1; \
@@ -330,6 +333,43 @@ eco-synth: $(FLOW_DIR)/synth.v
 	    > $(ECO_SYNTH_DIR)/slack.log 2>&1 || { cat $(ECO_SYNTH_DIR)/slack.log; exit 1; }; \
 	  grep 'registers, worst\|whole netlist\|FAIL' $(ECO_SYNTH_DIR)/slack.log; \
 	done
+
+# ECO 1: every patch of ECO_RTL_PATCHES. A functional ECO on the routed database would replace the input
+# cones of a third of the logic (make eco-size), so the patched copy is laid out anew by the frozen
+# scripts and constraints in a build folder of its own, and signoff/minehead_iwf_eco1.toml holds the new
+# layout to the released one's ports, pins, pin order and outline. The released layout is built too,
+# since that configuration compares with it.
+ECO1_DIR := build/eco1
+ECO1_FLOW_DIR := $(ECO1_DIR)/flow
+ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco1-layout
+eco1-layout: $(FLOW_DIR)/6_final.def eco-copy
+	mkdir -p $(ECO1_DIR)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_RTL_DIR) $(ECO1_DIR)/design.json
+	$(MAKE) gds spef FLOW_DIR=$(ECO1_FLOW_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
+# The ECO's sign-off: its layout, the RTL checks on the patched copy (make eco-rtl), the project's own
+# layout, scan and hand-off checks on the new layout, the bench against planted egress faults on the
+# patched copy, and the sign-off command with the ECO's configuration. Every check runs, and the target
+# fails if any of them failed.
+.PHONY: signoff-eco1
+signoff-eco1: eco1-layout
+	status=0; \
+	$(MAKE) eco-rtl || status=1; \
+	$(MAKE) own-checks FLOW_DIR=$(ECO1_FLOW_DIR) > $(ECO1_DIR)/own_checks.log 2>&1 || status=1; \
+	cat $(ECO1_DIR)/own_checks.log; \
+	python3 scripts/check_floorplan $(ECO1_FLOW_DIR)/3_3_place.def || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_FLOW_DIR)/6_final.v SCAN_RECORD=$(ECO1_FLOW_DIR)/3_1_scan.log \
+	  SCAN_DIR=$(ECO1_DIR)/scan || status=1; \
+	$(MAKE) handoff FLOW_DIR=$(ECO1_FLOW_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff || status=1; \
+	$(MAKE) bench-faults BENCH_FAULT_SOURCE=$(ECO_RTL_DIR)/rtl BENCH_FAULT_TB_DIR=$(ECO_RTL_DIR)/tb \
+	  BENCH_FAULT_DIR=$(ECO1_DIR)/bench_faults || status=1; \
+	signoff run signoff/minehead_iwf_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Size of a functional ECO for each RTL patch alone and for all of them: a synthesis of each patched copy,
 # the points whose next state differs from the frozen RTL's netlist (an exact count where the registers
