@@ -343,6 +343,10 @@ ECO1_DIR := build/eco1
 ECO1_FLOW_DIR := $(ECO1_DIR)/flow
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 
+# Every make call on the ECO's build folder names the patched copy. A call that left RTL_FILES at the
+# frozen RTL would find the synthesis stage's inputs changed and lay the frozen RTL out in that folder.
+ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
 .PHONY: eco1-layout
 eco1-layout: $(FLOW_DIR)/6_final.def eco-copy
 	mkdir -p $(ECO1_DIR)
@@ -350,25 +354,38 @@ eco1-layout: $(FLOW_DIR)/6_final.def eco-copy
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_RTL_DIR) $(ECO1_DIR)/design.json
-	$(MAKE) gds spef FLOW_DIR=$(ECO1_FLOW_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+	$(ECO1_MAKE) gds spef
+
+# The ECO's layout must come from the patched copy as it stands: each patched file's hash stands in the
+# synthesis stage's record of its inputs.
+.PHONY: eco1-synthesized
+eco1-synthesized:
+	@for file in $(ECO1_RTL_FILES); do \
+	  grep -qxF "$$(sha256sum $$file)" $(ECO1_FLOW_DIR)/stamps/synth || \
+	    { echo "eco1-synthesized: $(ECO1_FLOW_DIR) was not synthesized from $$file as it stands"; exit 1; }; \
+	done
+	@echo "eco1-synthesized: $(ECO1_FLOW_DIR) was synthesized from the patched copy"
 
 # The ECO's sign-off: its layout, the RTL checks on the patched copy (make eco-rtl), the project's own
 # layout, scan and hand-off checks on the new layout, the bench against planted egress faults on the
-# patched copy, and the sign-off command with the ECO's configuration. Every check runs, and the target
-# fails if any of them failed.
+# patched copy, and the sign-off command with the ECO's configuration. The own layout reports run beside
+# the rest, once make eco-rtl has copied the patched files again. Every check runs, and the target fails
+# if any of them failed.
 .PHONY: signoff-eco1
 signoff-eco1: eco1-layout
 	status=0; \
+	$(MAKE) eco1-synthesized || status=1; \
 	$(MAKE) eco-rtl || status=1; \
-	$(MAKE) own-checks FLOW_DIR=$(ECO1_FLOW_DIR) > $(ECO1_DIR)/own_checks.log 2>&1 || status=1; \
-	cat $(ECO1_DIR)/own_checks.log; \
+	$(ECO1_MAKE) own-checks > $(ECO1_DIR)/own_checks.log 2>&1 & own=$$!; \
 	python3 scripts/check_floorplan $(ECO1_FLOW_DIR)/3_3_place.def || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_FLOW_DIR)/6_final.v SCAN_RECORD=$(ECO1_FLOW_DIR)/3_1_scan.log \
-	  SCAN_DIR=$(ECO1_DIR)/scan || status=1; \
-	$(MAKE) handoff FLOW_DIR=$(ECO1_FLOW_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff || status=1; \
+	$(ECO1_MAKE) scan-shift SCAN_DIR=$(ECO1_DIR)/scan || status=1; \
+	$(ECO1_MAKE) handoff HANDOFF_DIR=$(ECO1_DIR)/handoff || status=1; \
 	$(MAKE) bench-faults BENCH_FAULT_SOURCE=$(ECO_RTL_DIR)/rtl BENCH_FAULT_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_FAULT_DIR=$(ECO1_DIR)/bench_faults || status=1; \
 	signoff run signoff/minehead_iwf_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "own-checks failed"; status=1; }; \
+	cat $(ECO1_DIR)/own_checks.log; \
+	$(MAKE) eco1-synthesized || status=1; \
 	exit $$status
 
 # Size of a functional ECO for each RTL patch alone and for all of them: a synthesis of each patched copy,
