@@ -219,7 +219,8 @@ own-checks: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release. The hand-off views
 # come first, since sign-off compares the committed ones with them. The project's own layout reports
-# run beside the command, and their output follows its verdict.
+# run beside the command, and their output follows its verdict. ECO 1's sign-off follows with the same
+# options.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
 	status=0; \
@@ -248,6 +249,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 # The bench with the changes added after the release, as patches in eco/ on a copy of tb/, on the frozen
@@ -387,6 +389,12 @@ signoff-eco1: eco1-layout
 	cat $(ECO1_DIR)/own_checks.log; \
 	$(MAKE) eco1-synthesized || status=1; \
 	exit $$status
+
+# ECO 1's layout picture for the README, scaled and cut to 64 colours
+.PHONY: eco1-image
+eco1-image:
+	$(ECO1_MAKE) image
+	convert $(ECO1_FLOW_DIR)/final.png -resize 1420x -colors 64 doc/images/eco1_layout.png
 
 # Size of a functional ECO for each RTL patch alone and for all of them: a synthesis of each patched copy,
 # the points whose next state differs from the frozen RTL's netlist (an exact count where the registers
