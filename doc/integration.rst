@@ -703,8 +703,17 @@ A change after the release is made as an ECO on the frozen database, so that ``m
 still rebuilds the released layout from the release commit. The ECO starts from that database and
 writes a new one in a build folder of its own, and its own sign-off configuration holds it to
 the same limits and lists the released database as frozen, so that the cells and nets that
-moved are counted. The chip must then take every view from the ECO's database. No change has
-been asked for since the release, so there is no ECO yet.
+moved are counted. The chip must then take every view from the ECO's database.
+
+ECO 1 takes every patch below. Carried into the routed database by cones, they would replace a
+third of the logic, so ECO 1 lays the patched copy out anew with the frozen scripts and
+constraints, keeping the released layout's ports, pins, pin order and outline. It gives SIGNOFF
+PASS on its own configuration and passes every own check (run record Own checks after release
+1.1, section ECO 1). Its hand-off views are built and checked in ``build/eco1/handoff`` but not
+committed, so ``views/`` and every figure of these notes describe release 1.1. ECO 1's clock
+insertion at SS is 311.1 ps for ``clk_pkt``, 164.0 ps for ``clk_odu`` and 159.1 ps for
+``pclk`` (release 1.1: 304.9, 169.5 and 166.3 ps), so a chip that takes ECO 1 must take its
+views and balance its trees again.
 
 The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``,
 with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
@@ -718,45 +727,45 @@ cells, so the ECO would be small. The released views still count as the frozen R
 The fix of the ODU markers while ``odu_valid`` is low (section Open) is ready as
 ``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each
 gains a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies
-it with the other patches and passes. It was not laid out or signed off (run record Own checks
+it with the other patches and passes. It is laid out and signed off in ECO 1 (run record Own checks
 after release 1.1, section Egress faults that passed the FIFO cut test).
 
 The fix of counter 0 for a packet without ``pkt_tlast`` on word 4 (section Open) is ready as
-``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle
-after each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and passes. It was
-not laid out or signed off (run record Own checks after release 1.1, section Faults that passed
+``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle after
+each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and passes. It is laid
+out and signed off in ECO 1 (run record Own checks after release 1.1, section Faults that passed
 the bench and every directed test).
 
 The fix of a rolled-back first packet (section Open) is ready as ``eco/rollback_first.patch``,
 which keeps the flow started. ``make eco-rtl`` applies it with the other patches and passes. It
-was not laid out or signed off (run record Own checks after release 1.1, section Sequence faults
-and two departures).
+is laid out and signed off in ECO 1 (run record Own checks after release 1.1, section Sequence
+faults and two departures).
 
 The fixes of a rollback that meets a disable's flush and of the playout's priority on the
 context macro (section Open) are ready as ``eco/rollback_flush.patch`` and
-``eco/playout_priority.patch``. The first counts a rollback on a flow whose flushing flag is
-set as flushed; the second keeps a register read or clear off the context macro while a pick
-could commit, and lets a commit start in a counter read's second cycle. With them the
-latency at depth 1 is unchanged (13.862 to 14.956 ns in the ports' rules test). ``make
-eco-rtl`` applies them with the other patches and passes, both checks included. They were not
-laid out or signed off (run record Own checks after release 1.1, section Patches for the
-rollback against a flush and the playout's priority).
+``eco/playout_priority.patch``. The first counts a rollback on a flow whose flushing flag is set
+as flushed; the second keeps a register read or clear off the context macro while a pick could
+commit, and lets a commit start in a counter read's second cycle. With them the latency at depth
+1 is unchanged (13.862 to 14.956 ns in the ports' rules test). ``make eco-rtl`` applies them
+with the other patches and passes, both checks included. They are laid out and signed off in ECO
+1 (run record Own checks after release 1.1, section Patches for the rollback against a flush and
+the playout's priority).
 
 A synthesis of the copy with all eleven patches (``make eco-synth``) gave 38,973 cells against
 the frozen RTL's 38,732 and, by the synthesis's own layout estimate, the 941 ps clock met with
 20 ps to spare against 19 ps. The sign-off command's design, bench, coverage and mutant checks
-pass on a clone with every patch, with the frozen RTL's bench figures. No patch was laid out
-or signed off (run record Own checks after release 1.1, sections Synthesis of the patched copy
-and Sign-off's RTL checks on the patched copy).
+pass on a clone with every patch, with the frozen RTL's bench figures. ECO 1 lays all of them
+out (run record Own checks after release 1.1, sections Synthesis of the patched copy and
+Sign-off's RTL checks on the patched copy).
 
 For the two departures around a resynchronization's flush walk (section Open) either the RTL or
-the specification may change, which is open. The RTL's fixes are ready as
-``eco/walk_eligibility.patch``, which holds a flow whose old window is being walked as if a
-packet of it were in the sequence loop, so it is not picked, and ``eco/walk_duplicate.patch``,
-which judges a slot that the walk still holds as taken in the sequence decision. ``make
-eco-rtl`` applies them with the other patches and passes, both checks included. They were not
-laid out or signed off (run record Own checks after release 1.1, section Patches for the
-resynchronization walk).
+the specification may change; ECO 1 takes the RTL's fixes, and whether it is the next release is
+open. The RTL's fixes are ready as ``eco/walk_eligibility.patch``, which holds a flow whose old
+window is being walked as if a packet of it were in the sequence loop, so it is not picked, and
+``eco/walk_duplicate.patch``, which judges a slot that the walk still holds as taken in the
+sequence decision. ``make eco-rtl`` applies them with the other patches and passes, both checks
+included. They are laid out and signed off in ECO 1 (run record Own checks after release 1.1,
+section Patches for the resynchronization walk).
 
 
 Open

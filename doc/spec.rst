@@ -1061,28 +1061,35 @@ database still rebuilds from its own commit:
   counts what moved, and adds the ECO's own targets (for example, which cells and nets may
   change).
 
-No change has been asked for since the release, so there is no ECO configuration yet. The
-fix of the drop counters (section Packets) stands ready as ``eco/counter_drops.patch``, with
-the bench's matching change as ``eco/bench_drop_counters.patch``, and the fix of the ODU
-markers while ``odu_valid`` is low (the interface specification, section ODU words) as
-``eco/odu_idle_markers.patch``, and the fix of counter 0 for a packet without ``pkt_tlast``
-on word 4 (the interface specification, section Global counters) as
-``eco/count_at_tlast.patch``, and the fix of a rolled-back first packet (section Rollback) as
-``eco/rollback_first.patch``, and the fixes of a rollback that meets a disable's flush and of a
-register read or an enable's clear that moves a playout commit (the interface specification,
-section Where requests meet) as ``eco/rollback_flush.patch`` and ``eco/playout_priority.patch``.
-``eco/bench_more_runs.patch`` adds the bench runs ``frames`` and ``classes``, and
-``eco/bench_drain_end.patch`` the end checks of every run; ``make bench-more`` also runs both on
-the frozen RTL. ``make eco-rtl`` applies all of them to copies of ``rtl/`` and ``tb/`` and runs
-the drop-counter, scheduler, FIFO cut, idle-marker, port rules, counter-0, sequence rules,
-rollback, collisions, rollback-flush, playout-priority, playout rules, reset and bench checks on
-them, the two added runs included (run record Drop-counter RTL patch, and Own checks after release 1.1,
-sections Egress faults that passed the FIFO cut test, Faults that passed the bench and every
-directed test, Sequence faults and two departures, Bench end checks, and Patches for the
-rollback against a flush and the playout's priority). The RTL also departs twice around the
-resynchronization's flush walk: it accepts a packet for a slot that still waits for the walk
-(section Resynchronization), and it picks the flow while the walk runs (section Playout).
-Either the RTL or this specification may change there, which is open; the RTL's fixes stand
-ready as ``eco/walk_duplicate.patch`` and ``eco/walk_eligibility.patch``, and with all eleven
-patches ``make eco-rtl`` also passes ``make walk-duplicate`` and ``make walk-eligibility``
-(run record, section Patches for the resynchronization walk).
+ECO 1 takes every patch in ``eco/``. The RTL patches fix the eight departures of the frozen RTL
+that the own checks found: the drop counters (section Packets, ``counter_drops``), the ODU
+markers while ``odu_valid`` is low (the interface specification, section ODU words,
+``odu_idle_markers``), counter 0 for a packet without ``pkt_tlast`` on word 4 (the interface
+specification, section Global counters, ``count_at_tlast``), a rolled-back first packet
+(section Rollback, ``rollback_first``), a rollback that meets a disable's flush and a register
+read or an enable's clear that moves a playout commit (the interface specification, section
+Where requests meet, ``rollback_flush`` and ``playout_priority``), and the two departures around
+the resynchronization's flush walk, a packet accepted for a slot that still waits for the walk
+(section Resynchronization, ``walk_duplicate``) and a flow picked while the walk runs (section
+Playout, ``walk_eligibility``). For those two the RTL changes, and this specification stands as
+written. The bench patches check both drop counts exactly (``bench_drop_counters``) and add the
+runs ``frames`` and ``classes`` (``bench_more_runs``) and the end checks of every run
+(``bench_drain_end``); ``make bench-more`` also runs the last two on the frozen RTL.
+
+Carried in by cones, the eleven patches would replace the input cones of at least 1,663
+endpoints, 10,292 of the patched netlist's 29,878 combinational cells, most of them for the
+playout's priority, since a commit reaches every flow's state (``make eco-size``). That is a new
+layout in all but name, so ECO 1 lays the patched copy out anew:
+
+* ``make eco-copy`` applies the patches to copies of ``rtl/`` and ``tb/`` in ``build/eco_rtl``,
+  and ``make eco-rtl`` runs the RTL checks on them, the lines of the eight departures included.
+* ``make eco1-layout`` runs the frozen scripts and constraints on the patched copy in
+  ``build/eco1/flow``, and writes the design file with the patched copies in place of ``rtl/``
+  and ``tb/``.
+* ``signoff/minehead_iwf_eco1.toml`` includes the same locked limits and holds the new layout to
+  the released layout's ports, pins, pin order and outline under ``[frozen]``.
+* ``make signoff-eco1`` runs the RTL checks, the own layout, floorplan, scan shift, hand-off and
+  egress fault checks on the new layout, and the sign-off command with that configuration.
+  ``make signoff`` runs it after the released layout's sign-off.
+
+A change of a few gates still goes onto the routed database by cones, as above.

@@ -35,6 +35,7 @@ release 9aefa98    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 counter patch      patched synthesis        --      --    --       --       --    39,356 (syn) not recorded Drop-counter RTL patch
 patched RTL checks patched RTL checks, PASS --      --    --       --       --    --           --           Drop-counter RTL patch
 eleven patches     patched synthesis        --      --    --       --       --    38,973 (syn) not recorded Own checks after release 1.1
+ECO 1 842e069      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
@@ -56,3 +57,7 @@ flow's own report after the ECO stage. Global routing left 16 to 22 gcell edges 
 of each layer that it keeps back, each with free tracks, so no edge overflowed its real
 capacity. The release row comes from the whole sign-off run of commit a2a2bba with ``--record``,
 and the release 1.1 row from that of commit beffabc, on the same layout.
+
+The ECO 1 row is ``make signoff-eco1 SIGNOFF_ARGS=--record`` on commit 842e069, whose RTL is the
+frozen RTL with every patch in ``eco/``; its figures are ``minehead_iwf_eco1`` in
+``runs/signoff.csv``.
