@@ -390,6 +390,15 @@ signoff-eco1: eco1-layout
 	$(MAKE) eco1-synthesized || status=1; \
 	exit $$status
 
+# ECO 1's checked abstract and timing models, committed beside release 1.1's, which its sign-off compares
+# with the rebuilt ones
+.PHONY: eco1-views
+eco1-views:
+	grep -qx "check: 0 failures" $(ECO1_DIR)/handoff/handoff_check.log
+	mkdir -p $(VIEWS_DIR)/eco1
+	cp $(ECO1_DIR)/handoff/minehead_iwf.lef $(foreach corner,SS TT FF,$(ECO1_DIR)/handoff/minehead_iwf_$(corner).lib) \
+	  $(VIEWS_DIR)/eco1/
+
 # ECO 1's layout picture for the README, scaled and cut to 64 colours
 .PHONY: eco1-image
 eco1-image:

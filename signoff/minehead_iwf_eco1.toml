@@ -1,7 +1,7 @@
 # ECO 1: the RTL and bench with every patch in eco/ (make eco-copy), laid out anew by the frozen scripts and
 # constraints (make eco1-layout). make eco1-layout writes the design file, with the patched copies in
-# place of rtl/ and tb/. The planted faults of the project's own checks and the hand-off views' comparison
-# stay with the released layout's configuration, signoff/minehead_iwf.toml.
+# place of rtl/ and tb/. The planted faults of the project's own checks stay with the released layout's
+# configuration, signoff/minehead_iwf.toml.
 include = "signoff/minehead_iwf.limits.toml"
 design = "build/eco1/design.json"
 
@@ -108,3 +108,13 @@ reason = "the bridge takes each access in its setup phase and ends it with apb_p
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the ECO changes the logic of a third of the block, so only the boundary that the chip sees is held"
+
+# ECO 1's hand-off views: the committed abstract and timing models equal the ones that make signoff-eco1
+# rebuilds
+[[rebuilt]]
+committed = "views/eco1/minehead_iwf.lef"
+built = "build/eco1/handoff/minehead_iwf.lef"
+
+[[rebuilt]]
+committed = "views/eco1/minehead_iwf_*.lib"
+built = "build/eco1/handoff/minehead_iwf_*.lib"
