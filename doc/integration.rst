@@ -709,8 +709,9 @@ ECO 1 takes every patch below. Carried into the routed database by cones, they w
 third of the logic, so ECO 1 lays the patched copy out anew with the frozen scripts and
 constraints, keeping the released layout's ports, pins, pin order and outline. It gives SIGNOFF
 PASS on its own configuration and passes every own check (run record Own checks after release
-1.1, section ECO 1). Its hand-off views are built and checked in ``build/eco1/handoff`` but not
-committed, so ``views/`` and every figure of these notes describe release 1.1. ECO 1's clock
+1.1, section ECO 1). Its abstract and timing models stand in ``views/eco1``; the abstract equals
+release 1.1's, and the timing models differ. Every other figure of these notes describes release
+1.1. ECO 1's clock
 insertion at SS is 311.1 ps for ``clk_pkt``, 164.0 ps for ``clk_odu`` and 159.1 ps for
 ``pclk`` (release 1.1: 304.9, 169.5 and 166.3 ps), so a chip that takes ECO 1 must take its
 views and balance its trees again.
