@@ -258,6 +258,24 @@ patch = "tests/cases/errors_uncounted.patch"
 command = "make -f tools/sim.mk bench-faults BENCH_FAULT_DIR=build/faults/errors_uncounted/sim"
 says = "passed the bench"
 
+[[fault]]
+name = "room_stopped"
+patch = "tests/cases/room_stopped.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/room_stopped/bench_more"
+says = "the block did not drain within"
+
+[[fault]]
+name = "pending_kept"
+patch = "tests/cases/pending_kept.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/pending_kept/bench_more"
+says = "AIS segments at the run's end that no real segment placed"
+
+[[fault]]
+name = "ais_after_reset"
+patch = "tests/cases/ais_after_reset.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/ais_after_reset/bench_more"
+says = "real segment matches no packet sent to the flow"
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
