@@ -253,12 +253,13 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	exit $$status
 
 # The bench with the changes added after the release, as patches in eco/ on a copy of tb/, on the frozen
-# RTL (or on BENCH_MORE_RTL_DIR): the runs frames, classes and egress_gap, and the end checks of every run
-# (a drain that times out, AIS segments that no real segment placed). All fifteen runs must pass as the
-# twelve runs of the sign-off bench do.
+# RTL (or on BENCH_MORE_RTL_DIR): the runs frames, classes, egress_gap and model_paths, and the end checks
+# of every run (a drain that times out, AIS segments that no real segment placed). All sixteen runs must
+# pass as the twelve runs of the sign-off bench do.
 BENCH_MORE_DIR ?= build/bench_more
 BENCH_MORE_RTL_DIR ?= rtl
-BENCH_MORE_PATCHES := eco/bench_more_runs.patch eco/bench_drain_end.patch eco/bench_egress_gap.patch
+BENCH_MORE_PATCHES := eco/bench_more_runs.patch eco/bench_drain_end.patch eco/bench_egress_gap.patch \
+  eco/bench_model_paths.patch
 
 .PHONY: bench-more
 bench-more:
@@ -269,7 +270,8 @@ bench-more:
 	  patch -p1 -d $(BENCH_MORE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(BENCH_MORE_RTL_DIR) BENCH_TB_DIR=$(BENCH_MORE_DIR)/tb \
-	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes +test=egress_gap" BENCH_RUN_COUNT=15
+	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes +test=egress_gap +test=model_paths" \
+	  BENCH_RUN_COUNT=16
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
 # simulator's checks of the RTL on those copies, the lines of every departure of the frozen RTL included.
@@ -312,21 +314,24 @@ eco-rtl: eco-copy
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_assert || status=1; \
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_more BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2 || status=1; \
-	$(MAKE) eco-egress-gap || status=1; \
+	$(MAKE) eco-bench-added || status=1; \
 	exit $$status
 
-# The run egress_gap on the patched RTL, from a copy of the patched bench, so that ECO 1's bench stays as
-# signed off
-ECO_GAP_DIR := $(ECO_RTL_DIR)/egress_gap
+# The runs egress_gap and model_paths on the patched RTL, from a copy of the patched bench, so that ECO 1's
+# bench stays as signed off
+ECO_ADDED_DIR := $(ECO_RTL_DIR)/bench_added
+ECO_ADDED_PATCHES := eco/bench_egress_gap.patch eco/bench_model_paths.patch
 
-.PHONY: eco-egress-gap
-eco-egress-gap:
-	rm -rf $(ECO_GAP_DIR)
-	mkdir -p $(ECO_GAP_DIR)
-	cp -r $(ECO_RTL_DIR)/tb $(ECO_GAP_DIR)
-	patch -p1 -d $(ECO_GAP_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath eco/bench_egress_gap.patch)
-	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_GAP_DIR)/tb \
-	  BENCH_DIR=$(ECO_GAP_DIR)/runs BENCH_RUN_LIST="+test=egress_gap" BENCH_RUN_COUNT=1
+.PHONY: eco-bench-added
+eco-bench-added:
+	rm -rf $(ECO_ADDED_DIR)
+	mkdir -p $(ECO_ADDED_DIR)
+	cp -r $(ECO_RTL_DIR)/tb $(ECO_ADDED_DIR)
+	for file in $(abspath $(ECO_ADDED_PATCHES)); do \
+	  patch -p1 -d $(ECO_ADDED_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
+	done
+	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_ADDED_DIR)/tb \
+	  BENCH_DIR=$(ECO_ADDED_DIR)/runs BENCH_RUN_LIST="+test=egress_gap +test=model_paths" BENCH_RUN_COUNT=2
 
 # Synthesis of a copy with every patch of ECO_RTL_PATCHES, beside the frozen RTL's netlist, and the setup
 # slack of both netlists at SS with ideal clocks and no wires at the registers that the patches touch

@@ -276,6 +276,12 @@ patch = "tests/cases/ais_after_reset.patch"
 command = "make bench-more BENCH_MORE_DIR=build/faults/ais_after_reset/bench_more"
 says = "real segment matches no packet sent to the flow"
 
+[[fault]]
+name = "remote_resync"
+patch = "tests/cases/remote_resync.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/remote_resync/bench_more"
+says = "counter 11 is 0, expected 1"
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
