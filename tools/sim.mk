@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
+.PHONY: scan-shift xcheck counter-race packet-flood scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
   bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority \
   playout-rules walk-eligibility register-rules
 
@@ -109,6 +109,30 @@ counter-race:
 	  grep '^counter race:' $$log; \
 	  [ $$code -ne 124 ] || echo "counter-race: time-out after $(COUNTER_TIMEOUT) s"; \
 	  echo "counter-race: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Counter read and playout during a flood of two-word packets. A measurement: the run fails only if the
+# simulator does not end with 0, both result lines are not there or the testbench counts an error.
+FLOOD_DIR ?= build/packet_flood
+FLOOD_RTL_DIR ?= rtl
+FLOOD_TIMEOUT ?= 120
+FLOOD_RTL = $(patsubst rtl/%,$(FLOOD_RTL_DIR)/%,$(RTL_FILES))
+
+packet-flood:
+	$(call kit_copies,$(FLOOD_DIR))
+	@log=$(FLOOD_DIR)/packet_flood.log; \
+	timeout $(FLOOD_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(FLOOD_DIR)/cache -f tests/packet_flood.f \
+	  -v $(FLOOD_DIR)/fakeram7_256x256.v -v $(FLOOD_DIR)/fakeram7_256x32.v $(FLOOD_DIR)/cell_names.v \
+	  $(FLOOD_RTL) --top packet_flood_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	code=$$?; \
+	results=$$(grep -c '^packet flood: ' $$log); \
+	grep '^packet flood: \|^ERROR' $$log; \
+	if [ $$code -ne 0 ] || [ $$results -ne 2 ] || ! grep -q '^packet flood: .*, 0 errors$$' $$log; then \
+	  [ $$results -eq 2 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  [ $$code -ne 124 ] || echo "packet-flood: time-out after $(FLOOD_TIMEOUT) s"; \
+	  echo "packet-flood: the simulator ended with $$code, $$results result lines in $$log"; \
 	  exit 1; \
 	fi
 
