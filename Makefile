@@ -246,6 +246,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
+	$(MAKE) packet-flood || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \
@@ -315,7 +316,20 @@ eco-rtl: eco-copy
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_RTL_DIR)/tb \
 	  BENCH_DIR=$(ECO_RTL_DIR)/bench_more BENCH_RUN_LIST="+test=frames +test=classes" BENCH_RUN_COUNT=2 || status=1; \
 	$(MAKE) eco-bench-added || status=1; \
+	$(MAKE) playout-wait || status=1; \
+	$(MAKE) packet-flood FLOOD_RTL_DIR=$(ECO_RTL_DIR)/rtl FLOOD_DIR=$(ECO_RTL_DIR)/packet_flood || status=1; \
 	exit $$status
+
+# Proof on the patched playout unit that a register read or clear waits at most 31 cycles for the context
+# macro, under the conditions written in tests/playout_wait_props.sv, and a cover of served accesses. The
+# task packets of tests/playout_wait.sby, which finds a stream of short packets that holds an access back
+# for as long as it lasts, is not run here.
+PLAYOUT_WAIT_DIR ?= build/playout_wait
+PLAYOUT_WAIT_TASKS ?= bound cover
+
+.PHONY: playout-wait
+playout-wait:
+	PLAYOUT_WAIT_DIR=$(PLAYOUT_WAIT_DIR) PLAYOUT_WAIT_PATCHES="$(ECO_RTL_PATCHES)" tests/playout_wait.sh $(PLAYOUT_WAIT_TASKS)
 
 # The runs egress_gap and model_paths on the patched RTL, from a copy of the patched bench, so that ECO 1's
 # bench stays as signed off

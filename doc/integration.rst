@@ -838,4 +838,10 @@ Open
   marker there. It left 52,917 markers in 17 rules that stock blocks also break unjudged, and
   it ran on 87 of the die's 435 windows (s). The kit has no LVS deck, so LVS traced the GDS's
   metal and vias to the cells' pins without extracting devices (s).
+* A flood of two-word packets, one header every other cycle, for two flows whose segments are
+  due stops those flows' playout for as long as it lasts, in release 1.1 and in ECO 1, and in
+  ECO 1 it also holds back a per-flow counter read or an enable for as long. In a measured flood
+  of 2,000 ``clk_pkt`` cycles the read took 53.5 ns on release 1.1 and 1,933.5 ns on ECO 1
+  (``make packet-flood``). The fabric should not send such traffic, and software should allow
+  for an access that lasts as long as a flood.
 * The open items of the testbench are listed in the project overview, section Status.

@@ -282,6 +282,12 @@ patch = "tests/cases/remote_resync.patch"
 command = "make bench-more BENCH_MORE_DIR=build/faults/remote_resync/bench_more"
 says = "counter 11 is 0, expected 1"
 
+[[fault]]
+name = "playout_wait_pending"
+patch = "tests/cases/playout_wait_pending.patch"
+command = "make playout-wait PLAYOUT_WAIT_DIR=build/faults/playout_wait_pending/proof PLAYOUT_WAIT_TASKS=bound"
+says = "failed assertion playout_wait_props.bounded_wait"
+
 # Hand-off views: the committed abstract and timing models equal the ones that make handoff rebuilds
 [[rebuilt]]
 committed = "views/minehead_iwf.lef"
