@@ -13,7 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --timescale 1ns/1ps
 
-.PHONY: scan-shift xcheck counter-race packet-flood scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
+.PHONY: scan-shift xcheck counter-race packet-flood resync-burst scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
   bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority \
   playout-rules walk-eligibility register-rules
 
@@ -133,6 +133,32 @@ packet-flood:
 	  [ $$results -eq 2 ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
 	  [ $$code -ne 124 ] || echo "packet-flood: time-out after $(FLOOD_TIMEOUT) s"; \
 	  echo "packet-flood: the simulator ended with $$code, $$results result lines in $$log"; \
+	  exit 1; \
+	fi
+
+# Counter reads against bursts of resynchronizations over every flow, the flood's testbench with +burst. A
+# measurement: the run fails only if the simulator does not end with 0, the result lines are not all
+# there, or the testbench counts an error (a burst that does not resynchronize every flow is one).
+BURST_DIR ?= build/resync_burst
+BURST_RTL_DIR ?= rtl
+BURST_TIMEOUT ?= 120
+BURST_TRIALS := 8
+BURST_RTL = $(patsubst rtl/%,$(BURST_RTL_DIR)/%,$(RTL_FILES))
+
+resync-burst:
+	$(call kit_copies,$(BURST_DIR))
+	@log=$(BURST_DIR)/resync_burst.log; \
+	timeout $(BURST_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --timescale 1ns/1ps --cache $(BURST_DIR)/cache -f tests/packet_flood.f \
+	  -v $(BURST_DIR)/fakeram7_256x256.v -v $(BURST_DIR)/fakeram7_256x32.v $(BURST_DIR)/cell_names.v \
+	  $(BURST_RTL) --top packet_flood_tb --seed $(SIM_SEED) +burst > $$log 2>&1; \
+	code=$$?; \
+	results=$$(grep -c '^resync burst: ' $$log); \
+	grep '^resync burst: \|^ERROR' $$log; \
+	if [ $$code -ne 0 ] || [ $$results -ne $$(( $(BURST_TRIALS) + 2 )) ] || ! grep -q '^resync burst: longest .*, 0 errors$$' $$log; then \
+	  [ $$results -eq $$(( $(BURST_TRIALS) + 2 )) ] || grep -v '^warning: ce_in' $$log | tail -n 40; \
+	  [ $$code -ne 124 ] || echo "resync-burst: time-out after $(BURST_TIMEOUT) s"; \
+	  echo "resync-burst: the simulator ended with $$code, $$results result lines in $$log"; \
 	  exit 1; \
 	fi
 
