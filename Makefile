@@ -247,6 +247,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
 	$(MAKE) packet-flood || status=1; \
+	$(MAKE) resync-burst || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \
@@ -318,6 +319,7 @@ eco-rtl: eco-copy
 	$(MAKE) eco-bench-added || status=1; \
 	$(MAKE) playout-wait || status=1; \
 	$(MAKE) packet-flood FLOOD_RTL_DIR=$(ECO_RTL_DIR)/rtl FLOOD_DIR=$(ECO_RTL_DIR)/packet_flood || status=1; \
+	$(MAKE) resync-burst BURST_RTL_DIR=$(ECO_RTL_DIR)/rtl BURST_DIR=$(ECO_RTL_DIR)/resync_burst || status=1; \
 	exit $$status
 
 # Proof on the patched playout unit that a register read or clear waits at most 31 cycles for the context

@@ -1,7 +1,12 @@
+// Register access against two kinds of packet traffic, whole block, measured at the ports: a flood of
+// two-word packets for two flows whose bases are due (the default), and with +burst, bursts of
+// resynchronizations over all 44 flows. The burst also counts, from the playout context's request and
+// done flags, the cycles in which a read waits for the context macro.
 module packet_flood_tb;
   timeunit 1ns;
   timeprecision 1ps;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
+  localparam logic [11:0] ADDRESS_COUNTER = 12'h040;
   localparam logic [11:0] ADDRESS_PLAYED = 12'hA00;
 
   logic         clk_pkt = 1'b0;
@@ -213,6 +218,14 @@ module packet_flood_tb;
   always @(posedge clk_odu) if (odu_valid === 1'b1 && odu_ready === 1'b1) words_out++;
 
   bit flood = 1'b0;
+
+  // The flood drives a word in every cycle and does not wait for pkt_tready, so a refused word is an error
+  bit flood_refused = 1'b0;
+  always @(posedge clk_pkt) if (flood && pkt_tvalid === 1'b1 && pkt_tready !== 1'b1 && !flood_refused) begin
+    flood_refused = 1'b1;
+    error("pkt_tready low under a word of the flood");
+  end
+
   int flood_packets = 0;
   localparam int FLOW_A = 8;
   localparam int FLOW_B = 9;
@@ -251,15 +264,68 @@ module packet_flood_tb;
   int words_flood;
   int words_after;
 
-  initial begin
-    // The design's assertions sample an unknown reset until the synchronizers have taken the pins
-    $assertoff(0, dut);
-    #100;
-    rst_pkt_n = 1'b1;
-    rst_odu_n = 1'b1;
-    presetn = 1'b1;
-    $asserton(0, dut);
-    wait_cycles(100);
+  // Packet words are set after a falling edge of clk_pkt and held until a rising edge takes them
+  task automatic beat(input logic [255:0] data, input bit last);
+    pkt_tvalid = 1'b1;
+    pkt_tkeep = '1;
+    pkt_tlast = last;
+    pkt_tdata = data;
+    forever begin
+      @(posedge clk_pkt);
+      if (pkt_tready === 1'b1) break;
+    end
+    @(negedge clk_pkt);
+  endtask
+
+  task automatic idle();
+    pkt_tvalid = 1'b0;
+    pkt_tlast = 1'b0;
+    pkt_tkeep = '0;
+    pkt_tdata = '0;
+  endtask
+
+  function automatic logic [255:0] header(input int flow, input int number);
+    logic [255:0] word;
+    word = '0;
+    word[255:236] = label_of(flow);
+    word[207:192] = 16'(number);
+    return word;
+  endfunction
+
+  // A two-word packet: malformed, but its decision, a far jump included, stands
+  task automatic runt(input int flow, input int number);
+    beat(header(flow, number), 1'b0);
+    beat('1, 1'b1);
+  endtask
+
+  // The context's side of a read: cycles in which the register file's request waits for the context
+  // macro, from the playout context's request and done flags
+  int context_wait = 0;
+  int context_wait_longest = 0;
+  always @(posedge clk_pkt) begin
+    if (dut.u_playout.u_context.context_read_valid === 1'b1 && dut.u_playout.u_context.context_read_done !== 1'b1)
+      context_wait++;
+    else
+      context_wait = 0;
+    if (context_wait > context_wait_longest) context_wait_longest = context_wait;
+  end
+
+  localparam int FLOWS = 44;
+  localparam int TRIALS = 8;
+  localparam int ROUNDS = 8;
+
+  realtime burst_start;
+  realtime burst_end;
+  realtime baseline;
+  realtime longest;
+  logic [31:0] resyncs_before;
+  logic [31:0] resyncs_after;
+  int longest_trial;
+  int longest_context;
+  int region;
+
+  // Two flows' flood of two-word packets, with a counter read started in it
+  task automatic run_flood();
     enable_flow(FLOW_A, 2);
     enable_flow(FLOW_B, 2);
     enable_flow(FILLER, 1);
@@ -305,6 +371,93 @@ module packet_flood_tb;
              read_end - read_start, int'((read_end - read_start) / 0.941), value);
     $display("packet flood: %0d words out in the %0d clk_pkt cycles of the flood after the read started, %0d after it, %0d runt packets, %0d errors",
              words_flood, FLOOD_CYCLES, words_after, flood_packets, errors);
+  endtask
+
+  // Bursts of resynchronizations over every flow, with a counter read started at a later point of each
+  task automatic run_burst();
+    for (int f = 0; f < FLOWS; f++) enable_flow(f, 1);
+
+    // Every flow starts at 100 and plays it, so each window is empty and every walk is short
+    for (int f = 0; f < FLOWS; f++) begin
+      send(f, 100);
+      wait_cycles(10);
+    end
+    wait_cycles(300);
+
+    read_start = $realtime;
+    context_wait_longest = 0;
+    register_read(ADDRESS_PLAYED, value);
+    baseline = $realtime - read_start;
+    if (value !== 32'd1) error($sformatf("flow 0 played %0d segments before the bursts, expected 1", value));
+    $display("resync burst: a counter read with no traffic took %0.1f ns and waited %0d clk_pkt cycles for the context macro",
+             baseline, context_wait_longest);
+
+    longest = 0;
+    longest_trial = -1;
+    longest_context = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      // Seven far jumps for each flow, 5,000 past any base that the flow can hold, in turns
+      region = 5000 * (trial + 1);
+      @(negedge clk_pkt);
+      for (int k = 0; k < 7; k++)
+        for (int f = 0; f < FLOWS; f++) runt(f, region + k);
+      idle();
+      wait_cycles(100);
+      register_read(ADDRESS_COUNTER + 12'(4 * 10), resyncs_before);
+
+      // The eighth far jumps follow, one header every other cycle, in rounds over every flow. A flow
+      // that has resynchronized takes the later rounds' numbers into its new window. A counter read starts
+      // 20 * trial clk_pkt cycles after the burst.
+      read_end = 0;
+      burst_end = 0;
+      context_wait_longest = 0;
+      @(negedge clk_pkt);
+      burst_start = $realtime;
+      fork
+        begin
+          for (int r = 0; r < ROUNDS; r++)
+            for (int f = 0; f < FLOWS; f++) runt(f, region + 7 + r);
+          idle();
+          burst_end = $realtime;
+        end
+      join_none
+      wait_cycles(20 * trial);
+      @(posedge pclk);
+      read_start = $realtime + 1.0;
+      register_read(ADDRESS_PLAYED, value);
+      read_end = $realtime;
+      wait (burst_end > 0);
+      wait_cycles(100);
+      register_read(ADDRESS_COUNTER + 12'(4 * 10), resyncs_after);
+      if (resyncs_after - resyncs_before != FLOWS)
+        error($sformatf("trial %0d: %0d resynchronizations, expected one for each of the %0d flows", trial,
+                        resyncs_after - resyncs_before, FLOWS));
+      $display("resync burst: trial %0d, read started %0.1f ns after the burst, took %0.1f ns (%0d clk_pkt cycles) and waited %0d clk_pkt cycles for the context macro, %0d resynchronizations in %0.1f ns",
+               trial, read_start - burst_start, read_end - read_start, int'((read_end - read_start) / 0.941),
+               context_wait_longest, resyncs_after - resyncs_before, burst_end - burst_start);
+      if (context_wait_longest > longest_context) longest_context = context_wait_longest;
+      if (read_end - read_start > longest) begin
+        longest = read_end - read_start;
+        longest_trial = trial;
+      end
+    end
+    $display("resync burst: longest read %0.1f ns (%0d clk_pkt cycles) in trial %0d, %0.1f ns more than with no traffic, longest wait for the context macro %0d clk_pkt cycles, %0d errors",
+             longest, int'(longest / 0.941), longest_trial, longest - baseline, longest_context, errors);
+  endtask
+
+  initial begin
+    // The design's assertions sample an unknown reset until the synchronizers have taken the pins
+    $assertoff(0, dut);
+    #100;
+    rst_pkt_n = 1'b1;
+    rst_odu_n = 1'b1;
+    presetn = 1'b1;
+    $asserton(0, dut);
+    wait_cycles(100);
+    if ($test$plusargs("burst"))
+      run_burst();
+    else
+      run_flood();
     $finish;
   end
 endmodule
