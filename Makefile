@@ -255,13 +255,14 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	exit $$status
 
 # The bench with the changes added after the release, as patches in eco/ on a copy of tb/, on the frozen
-# RTL (or on BENCH_MORE_RTL_DIR): the runs frames, classes, egress_gap and model_paths, and the end checks
-# of every run (a drain that times out, AIS segments that no real segment placed). All sixteen runs must
-# pass as the twelve runs of the sign-off bench do.
+# RTL (or on BENCH_MORE_RTL_DIR): the runs frames, classes, egress_gap, model_paths and
+# malformed_outcomes, the end checks of every run (a drain that times out, AIS segments that no real
+# segment placed) and the counter sums at every counter check. All seventeen runs must pass as the twelve
+# runs of the sign-off bench do.
 BENCH_MORE_DIR ?= build/bench_more
 BENCH_MORE_RTL_DIR ?= rtl
 BENCH_MORE_PATCHES := eco/bench_more_runs.patch eco/bench_drain_end.patch eco/bench_egress_gap.patch \
-  eco/bench_model_paths.patch
+  eco/bench_model_paths.patch eco/bench_counter_sums.patch
 
 .PHONY: bench-more
 bench-more:
@@ -272,8 +273,8 @@ bench-more:
 	  patch -p1 -d $(BENCH_MORE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(BENCH_MORE_RTL_DIR) BENCH_TB_DIR=$(BENCH_MORE_DIR)/tb \
-	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes +test=egress_gap +test=model_paths" \
-	  BENCH_RUN_COUNT=16
+	  BENCH_DIR=$(BENCH_MORE_DIR)/runs BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes +test=egress_gap +test=model_paths +test=malformed_outcomes" \
+	  BENCH_RUN_COUNT=17
 
 # RTL and bench changes after the freeze: the patches in eco/ on copies of rtl/ and tb/, then the
 # simulator's checks of the RTL on those copies, the lines of every departure of the frozen RTL included.
@@ -333,10 +334,10 @@ PLAYOUT_WAIT_TASKS ?= bound cover
 playout-wait:
 	PLAYOUT_WAIT_DIR=$(PLAYOUT_WAIT_DIR) PLAYOUT_WAIT_PATCHES="$(ECO_RTL_PATCHES)" tests/playout_wait.sh $(PLAYOUT_WAIT_TASKS)
 
-# The runs egress_gap and model_paths on the patched RTL, from a copy of the patched bench, so that ECO 1's
-# bench stays as signed off
+# The seventeen runs of make bench-more on the patched RTL, from a copy of the patched bench with the
+# patches that ECO 1's bench leaves out, so that ECO 1's bench stays as signed off
 ECO_ADDED_DIR := $(ECO_RTL_DIR)/bench_added
-ECO_ADDED_PATCHES := eco/bench_egress_gap.patch eco/bench_model_paths.patch
+ECO_ADDED_PATCHES := eco/bench_egress_gap.patch eco/bench_model_paths.patch eco/bench_counter_sums.patch
 
 .PHONY: eco-bench-added
 eco-bench-added:
@@ -347,7 +348,9 @@ eco-bench-added:
 	  patch -p1 -d $(ECO_ADDED_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$file || exit 1; \
 	done
 	$(MAKE) bench-assert BENCH_RTL_DIR=$(ECO_RTL_DIR)/rtl BENCH_TB_DIR=$(ECO_ADDED_DIR)/tb \
-	  BENCH_DIR=$(ECO_ADDED_DIR)/runs BENCH_RUN_LIST="+test=egress_gap +test=model_paths" BENCH_RUN_COUNT=2
+	  BENCH_DIR=$(ECO_ADDED_DIR)/runs \
+	  BENCH_RUN_LIST="$(BENCH_RUNS) +test=frames +test=classes +test=egress_gap +test=model_paths +test=malformed_outcomes" \
+	  BENCH_RUN_COUNT=17
 
 # Synthesis of a copy with every patch of ECO_RTL_PATCHES, beside the frozen RTL's netlist, and the setup
 # slack of both netlists at SS with ideal clocks and no wires at the registers that the patches touch

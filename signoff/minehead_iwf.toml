@@ -283,6 +283,18 @@ command = "make bench-more BENCH_MORE_DIR=build/faults/remote_resync/bench_more"
 says = "counter 11 is 0, expected 1"
 
 [[fault]]
+name = "malformed_duplicate"
+patch = "tests/cases/malformed_duplicate.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/malformed_duplicate/bench_more"
+says = "counters 1 to 8 sum to 16, counter 0 is 15"
+
+[[fault]]
+name = "late_counted_ahead"
+patch = "tests/cases/late_counted_ahead.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/late_counted_ahead/bench_more"
+says = "counters 1 to 8 sum to 1402, counter 0 is 1389"
+
+[[fault]]
 name = "playout_wait_pending"
 patch = "tests/cases/playout_wait_pending.patch"
 command = "make playout-wait PLAYOUT_WAIT_DIR=build/faults/playout_wait_pending/proof PLAYOUT_WAIT_TASKS=bound"
