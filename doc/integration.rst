@@ -843,5 +843,7 @@ Open
   ECO 1 it also holds back a per-flow counter read or an enable for as long. In a measured flood
   of 2,000 ``clk_pkt`` cycles the read took 53.5 ns on release 1.1 and 1,933.5 ns on ECO 1
   (``make packet-flood``). The fabric should not send such traffic, and software should allow
-  for an access that lasts as long as a flood.
+  for an access that lasts as long as a flood. Bursts of resynchronizations over all 44 flows
+  lengthened a read by at most 13.1 ns at the ports, on both RTLs, in a measurement at eight
+  phases (``make resync-burst``).
 * The open items of the testbench are listed in the project overview, section Status.

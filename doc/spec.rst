@@ -1074,15 +1074,18 @@ the resynchronization's flush walk, a packet accepted for a slot that still wait
 Playout, ``walk_eligibility``). For those two the RTL changes, and this specification stands as
 written. The bench patches check both drop counts exactly (``bench_drop_counters``) and add the
 runs ``frames`` and ``classes`` (``bench_more_runs``) and the end checks of every run
-(``bench_drain_end``); ``make bench-more`` also runs the last two on the frozen RTL. Two more
+(``bench_drain_end``); ``make bench-more`` also runs the last two on the frozen RTL. Three more
 bench patches, which ECO 1's bench leaves out, add the runs ``egress_gap`` (AIS segments as the
 first that a flow plays after an egress reset) and ``model_paths`` (cuts of a flow without an
 exact expectation, AIS segments with the multiframe count unknown, and R on a resynchronizing
-packet). ``make bench-more`` runs them on the frozen RTL and ``make eco-rtl`` on the patched
-copy. The playout's priority holds a register access back for at most 31 cycles only while
-every pick that could commit does and resynchronizations come 16 cycles apart or more (``make
-playout-wait``); a flood of two-word packets breaks the first condition (``make
-packet-flood``).
+packet), and the counter sums of the interface specification, section Global counters, at every
+counter check with the run ``malformed_outcomes`` (malformed packets that are not accepted,
+``bench_counter_sums``). ``make bench-more`` runs them on the frozen RTL and ``make eco-rtl`` on
+the patched copy. The playout's priority holds a register access back for at most 31 cycles only
+while every pick that could commit does and resynchronizations come 16 cycles apart or more
+(``make playout-wait``); a flood of two-word packets breaks the first condition (``make
+packet-flood``). Bursts of resynchronizations over every flow break the second, and held a read
+back by at most 5 cycles in a measurement (``make resync-burst``).
 
 Carried in by cones, the eleven patches would replace the input cones of at least 1,663
 endpoints, 10,292 of the patched netlist's 29,878 combinational cells, most of them for the
