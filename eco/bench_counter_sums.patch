@@ -43,7 +43,7 @@ diff -ru a/tb/minehead_iwf_tb.sv b/tb/minehead_iwf_tb.sv
      for (int i = 0; i < EVENT_COUNT; i++) begin
        if (i == EV_UNKNOWN_LABEL || i == EV_DISABLED_FLOW || !model.counter_known[i])
          continue;
-@@ -1215,6 +1248,33 @@
+@@ -1215,6 +1248,35 @@
      finish_checks();
    endtask
  
@@ -51,6 +51,7 @@ diff -ru a/tb/minehead_iwf_tb.sv b/tb/minehead_iwf_tb.sv
 +  // duplicate), a number behind the base (late) and one far ahead, in every shape that fails after the
 +  // header. Each counts only in counters 0 and 8 (interface specification, section Global counters). An
 +  // ahead packet within the bound is not sent, since its catch-up stands and the model does not follow it.
++  // A good copy of a held number follows, a duplicate that is no misorder.
 +  task run_malformed_outcomes();
 +    shape_t shapes[$];
 +    int n;
@@ -65,6 +66,7 @@ diff -ru a/tb/minehead_iwf_tb.sv b/tb/minehead_iwf_tb.sv
 +      queue_packet(0, n + 1, 12, 0, 0, shapes[i]);
 +      queue_packet(0, n - 40, 12, 0, 0, shapes[i]);
 +      queue_packet(0, n + 9000, 12, 0, 0, shapes[i]);
++      queue_packet(0, n + 2, 12);
 +      for (int k = 4; k < 12; k++)
 +        queue_packet(0, n + k, 12);
 +      n += 12;
@@ -77,7 +79,7 @@ diff -ru a/tb/minehead_iwf_tb.sv b/tb/minehead_iwf_tb.sv
    task run_loss();
      int first[FLOW_LIMIT];
      int length[FLOW_LIMIT];
-@@ -2734,6 +2794,7 @@
+@@ -2734,6 +2796,7 @@
        "classes": run_classes();
        "egress_gap": run_egress_gap();
        "model_paths": run_model_paths();

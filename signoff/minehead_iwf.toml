@@ -286,7 +286,13 @@ says = "counter 11 is 0, expected 1"
 name = "malformed_duplicate"
 patch = "tests/cases/malformed_duplicate.patch"
 command = "make bench-more BENCH_MORE_DIR=build/faults/malformed_duplicate/bench_more"
-says = "counters 1 to 8 sum to 16, counter 0 is 15"
+says = "counters 1 to 8 sum to 17, counter 0 is 16"
+
+[[fault]]
+name = "duplicate_misorder"
+patch = "tests/cases/duplicate_misorder.patch"
+command = "make bench-more BENCH_MORE_DIR=build/faults/duplicate_misorder/bench_more"
+says = "counter 9 is 1, expected 0"
 
 [[fault]]
 name = "late_counted_ahead"
