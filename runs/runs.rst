@@ -40,6 +40,8 @@ release ad2ce9e    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 ECO 1 ad2ce9e      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
 release fc4d70e    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 ECO 1 fc4d70e      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
+release aa018c4    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
+ECO 1 aa018c4      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
