@@ -14,8 +14,8 @@ SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --bui
   --timescale 1ns/1ps
 
 .PHONY: scan-shift xcheck counter-race packet-flood resync-burst scheduler-class fifo-cut idle-markers port-rules tlast-count bench-assert \
-  bench-faults sequence-rules rollback-first walk-duplicate collisions rollback-flush playout-priority \
-  playout-rules walk-eligibility register-rules
+  bench-faults sequence-rules rollback-first walk-duplicate first-malformed unaccepted-last collisions rollback-flush \
+  playout-priority flush-resync playout-rules walk-eligibility register-rules held-fields
 
 # The RTL's clock gate is named for the LVT cell, so a one-line wrapper maps it to the kit's RVT model.
 # The kit's RAM models OR each write into the old word, so a word written over unknown contents stays
@@ -242,14 +242,16 @@ idle-markers:
 	fi
 
 # Directed test of the west and north ports' rules. port-rules passes only if the simulator ends with 0
-# and the one result line counts every case passed; tlast-count runs it in a folder of its own and
-# judges only its line on when counter 0 takes a packet without pkt_tlast on word 4.
+# and the one result line counts every case passed; tlast-count and held-fields run it in folders of their
+# own and each judges only its line: when counter 0 takes a packet without pkt_tlast on word 4, and
+# whether the bridge's held fields change while the register file can see the request.
 PORT_RULES_DIR ?= build/port_rules
 PORT_RULES_RTL_DIR ?= rtl
 PORT_RULES_TIMEOUT ?= 60
 PORT_RULES_CASES := 85
 PORT_RULES_RTL = $(patsubst rtl/%,$(PORT_RULES_RTL_DIR)/%,$(RTL_FILES))
 TLAST_COUNT_DIR ?= build/tlast_count
+HELD_FIELDS_DIR ?= build/held_fields
 
 define port_rules_run
 	$(call kit_copies,$(1))
@@ -288,9 +290,22 @@ tlast-count:
 	  exit 1; \
 	fi
 
+held-fields:
+	@$(call port_rules_run,$(HELD_FIELDS_DIR))
+	@log=$(HELD_FIELDS_DIR)/port_rules.log; code=$$(cat $(HELD_FIELDS_DIR)/port_rules.code); \
+	lines=$$(grep -c '^held fields: ' $$log); \
+	grep '^held fields: \|^port rules:' $$log; \
+	if [ $$code -eq 0 ] && [ $$lines -eq 1 ] && grep -q '^held fields: PASS, ' $$log; then \
+	  true; \
+	else \
+	  [ $$code -ne 124 ] || echo "held-fields: time-out after $(PORT_RULES_TIMEOUT) s"; \
+	  echo "held-fields: failed; the simulator ended with $$code, $$lines such lines in $$log"; \
+	  exit 1; \
+	fi
+
 # Directed test of the sequence window's rules. sequence-rules passes only if the simulator ends with 0
-# and the one result line counts every case passed; rollback-first and walk-duplicate run it in folders
-# of their own and each judges only its own line.
+# and the one result line counts every case passed; rollback-first, walk-duplicate, first-malformed and
+# unaccepted-last run it in folders of their own and each judges only its own line.
 SEQUENCE_RULES_DIR ?= build/sequence_rules
 SEQUENCE_RULES_RTL_DIR ?= rtl
 SEQUENCE_RULES_TIMEOUT ?= 60
@@ -298,6 +313,8 @@ SEQUENCE_RULES_CASES := 43
 SEQUENCE_RULES_RTL = $(patsubst rtl/%,$(SEQUENCE_RULES_RTL_DIR)/%,$(RTL_FILES))
 ROLLBACK_FIRST_DIR ?= build/rollback_first
 WALK_DUPLICATE_DIR ?= build/walk_duplicate
+FIRST_MALFORMED_DIR ?= build/first_malformed
+UNACCEPTED_LAST_DIR ?= build/unaccepted_last
 
 define sequence_rules_run
 	$(call kit_copies,$(1))
@@ -346,9 +363,17 @@ walk-duplicate:
 	@$(call sequence_rules_run,$(WALK_DUPLICATE_DIR))
 	$(call sequence_line_judge,$(WALK_DUPLICATE_DIR),walk duplicate,walk-duplicate)
 
+first-malformed:
+	@$(call sequence_rules_run,$(FIRST_MALFORMED_DIR))
+	$(call sequence_line_judge,$(FIRST_MALFORMED_DIR),first malformed,first-malformed)
+
+unaccepted-last:
+	@$(call sequence_rules_run,$(UNACCEPTED_LAST_DIR))
+	$(call sequence_line_judge,$(UNACCEPTED_LAST_DIR),unaccepted last,unaccepted-last)
+
 # Directed test of requests that meet. collisions passes only if the simulator ends with 0 and the one
-# result line counts every case passed; rollback-flush and playout-priority run it in folders of their
-# own and each judges only its own line.
+# result line counts every case passed; rollback-flush, playout-priority and flush-resync run it in folders
+# of their own and each judges only its own line.
 COLLISIONS_DIR ?= build/collisions
 COLLISIONS_RTL_DIR ?= rtl
 COLLISIONS_TIMEOUT ?= 120
@@ -356,6 +381,7 @@ COLLISIONS_CASES := 192
 COLLISIONS_RTL = $(patsubst rtl/%,$(COLLISIONS_RTL_DIR)/%,$(RTL_FILES))
 ROLLBACK_FLUSH_DIR ?= build/rollback_flush
 PLAYOUT_PRIORITY_DIR ?= build/playout_priority
+FLUSH_RESYNC_DIR ?= build/flush_resync
 
 define collisions_run
 	$(call kit_copies,$(1))
@@ -403,6 +429,10 @@ rollback-flush:
 playout-priority:
 	@$(call collisions_run,$(PLAYOUT_PRIORITY_DIR))
 	$(call collisions_line_judge,$(PLAYOUT_PRIORITY_DIR),playout priority,playout-priority)
+
+flush-resync:
+	@$(call collisions_run,$(FLUSH_RESYNC_DIR))
+	$(call collisions_line_judge,$(FLUSH_RESYNC_DIR),flush resync,flush-resync)
 
 # Directed test of the playout's scheduler, frame alignment and room rules. playout-rules passes only if
 # the simulator ends with 0 and the one result line counts every case passed; walk-eligibility runs it in
