@@ -237,12 +237,16 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	$(MAKE) sequence-rules || status=1; \
 	$(MAKE) rollback-first || status=1; \
 	$(MAKE) walk-duplicate || status=1; \
+	$(MAKE) first-malformed || status=1; \
+	$(MAKE) unaccepted-last || status=1; \
 	$(MAKE) collisions || status=1; \
 	$(MAKE) rollback-flush || status=1; \
 	$(MAKE) playout-priority || status=1; \
+	$(MAKE) flush-resync || status=1; \
 	$(MAKE) playout-rules || status=1; \
 	$(MAKE) walk-eligibility || status=1; \
 	$(MAKE) register-rules || status=1; \
+	$(MAKE) held-fields || status=1; \
 	$(MAKE) bench-assert || status=1; \
 	$(MAKE) bench-more || status=1; \
 	$(MAKE) bench-faults || status=1; \
@@ -303,12 +307,16 @@ eco-rtl: eco-copy
 	$(MAKE) idle-markers IDLE_MARKERS_RTL_DIR=$(ECO_RTL_DIR)/rtl IDLE_MARKERS_DIR=$(ECO_RTL_DIR)/idle_markers || status=1; \
 	$(MAKE) port-rules PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PORT_RULES_DIR=$(ECO_RTL_DIR)/port_rules || status=1; \
 	$(MAKE) tlast-count PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl TLAST_COUNT_DIR=$(ECO_RTL_DIR)/tlast_count || status=1; \
+	$(MAKE) held-fields PORT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl HELD_FIELDS_DIR=$(ECO_RTL_DIR)/held_fields || status=1; \
 	$(MAKE) sequence-rules SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl SEQUENCE_RULES_DIR=$(ECO_RTL_DIR)/sequence_rules || status=1; \
 	$(MAKE) rollback-first SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FIRST_DIR=$(ECO_RTL_DIR)/rollback_first || status=1; \
 	$(MAKE) walk-duplicate SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl WALK_DUPLICATE_DIR=$(ECO_RTL_DIR)/walk_duplicate || status=1; \
+	$(MAKE) first-malformed SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl FIRST_MALFORMED_DIR=$(ECO_RTL_DIR)/first_malformed || status=1; \
+	$(MAKE) unaccepted-last SEQUENCE_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl UNACCEPTED_LAST_DIR=$(ECO_RTL_DIR)/unaccepted_last || status=1; \
 	$(MAKE) collisions COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl COLLISIONS_DIR=$(ECO_RTL_DIR)/collisions || status=1; \
 	$(MAKE) rollback-flush COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl ROLLBACK_FLUSH_DIR=$(ECO_RTL_DIR)/rollback_flush || status=1; \
 	$(MAKE) playout-priority COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_PRIORITY_DIR=$(ECO_RTL_DIR)/playout_priority || status=1; \
+	$(MAKE) flush-resync COLLISIONS_RTL_DIR=$(ECO_RTL_DIR)/rtl FLUSH_RESYNC_DIR=$(ECO_RTL_DIR)/flush_resync || status=1; \
 	$(MAKE) playout-rules PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl PLAYOUT_RULES_DIR=$(ECO_RTL_DIR)/playout_rules || status=1; \
 	$(MAKE) walk-eligibility PLAYOUT_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl WALK_ELIGIBILITY_DIR=$(ECO_RTL_DIR)/walk_eligibility || status=1; \
 	$(MAKE) register-rules REGISTER_RULES_RTL_DIR=$(ECO_RTL_DIR)/rtl REGISTER_RULES_DIR=$(ECO_RTL_DIR)/register_rules || status=1; \

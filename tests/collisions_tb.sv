@@ -10,12 +10,17 @@
 // every segment's words at the east pins, and check that every segment is free after the cases that
 // free them.
 //
-// Apart from the cases, two lines report rules that the frozen RTL does not keep, which do not decide
-// the cases' result; make rollback-flush and make playout-priority judge them:
+// Apart from the cases, three lines report rules that the frozen RTL does not keep, which do not decide
+// the cases' result; make rollback-flush, playout-priority and flush-resync judge them:
 // - "rollback flush": a rollback write that finds its flow disabled, or that meets the flush in its
 //   cycle, frees its segment and counts it as flushed (counter 15);
 // - "playout priority": on the context macro the playout has priority, and a register read or an
-//   enable's clear takes a free cycle, so neither moves a commit.
+//   enable's clear takes a free cycle, so neither moves a commit;
+// - "flush resync": a disable's flush and an eighth far jump that meet around the cycle in which the
+//   flush enters the sequence loop use the one flush engine in turn, and every segment returns to the
+//   pool once (specification, section Resynchronization; interface specification, section Where
+//   requests meet). These steps run last, with the design's assertions off, since a lost segment
+//   stays lost until rst_pkt_n and the frozen RTL's assertion flush_when_idle fails where they meet.
 module collisions_tb;
 
   timeunit 1ns;
@@ -1106,6 +1111,66 @@ module collisions_tb;
     judge(ok, $sformatf("K%0d counter read vs update: read %0d, value_before %0d, after %0d", step, value, value_before, after));
   endtask
 
+  // L: a disable's flush against a resynchronization (Resynchronization: one flush engine serves every
+  // flow, and an eighth far jump does not resynchronize while it is busy; Where requests meet: a segment
+  // is freed exactly once). Flow 20 at depth 14 holds 0 to 2 and has had seven far jumps ahead, 20000
+  // to 20006; flow 21 at depth 2 holds 0. The disable of flow 21 reaches clk_pkt in cycle T, and the
+  // header of flow 20's eighth far jump, 20007, is taken at T - 12 + step. Either 20007 resynchronizes
+  // flow 20, whose walk frees 0 to 2, and is accepted, or it finds the engine busy and is a far jump.
+  // Both flows are then disabled, and every segment must be free, each counted once as flushed. A step
+  // meets when the resynchronizing decision falls in the cycle in which flow 21's flush request enters
+  // the loop.
+  int flush_resync_meets = 0;
+  bit meet_seen;
+
+  always @(negedge clk_pkt) begin
+    if (dut.u_sequence.op_request === 1'b1 && dut.u_sequence.decision_packet === 1'b1
+        && dut.u_sequence.resync === 1'b1) begin
+      meet_seen = 1'b1;
+    end
+  end
+
+  task automatic case_flush_resync(input int step);
+    int re;
+    int t;
+    int h;
+    bit resynced;
+    bit ok;
+    int mapped;
+    logic [31:0] status;
+    enable_flow(20, 14);
+    enable_flow(21, 2);
+    for (int i = 0; i < 3; i++) send(label_of(20), 20, 16'(i));
+    for (int i = 0; i < 7; i++) send(label_of(20), 20, 16'(20000 + i));
+    send(label_of(21), 21, 16'd0);
+    wait_cycles(60);
+    read_counters(counts_before);
+    clear_log();
+    meet_seen = 1'b0;
+    aligned_point(re);
+    h = re + 4 - 12 + step;
+    fork
+      register_write(ADDRESS_CONFIG + 12'(4 * 21), config_word(1'b0, 2, label_of(21)), 1);
+      send(label_of(20), 20, 16'd20007, h);
+    join
+    disable_flow(21);
+    disable_flow(20);
+    wait_cycles(100);
+    read_counters(counts_after);
+    t = fall_cycle[21];
+    if (meet_seen) flush_resync_meets++;
+    resynced = moved(C_RESYNC) == 1;
+    if (resynced) ok = moved_exactly('{C_RX, C_ACC, C_RESYNC, C_FLUSHED, C_FLUSHED, C_FLUSHED, C_FLUSHED, C_FLUSHED});
+    else ok = moved_exactly('{C_RX, C_AHEAD, C_FLUSHED, C_FLUSHED, C_FLUSHED, C_FLUSHED});
+    register_read(ADDRESS_STATUS, status);
+    mapped = $countones(dut.u_buffer.u_free_list.free_map) + int'(dut.u_buffer.u_free_list.available)
+             + int'(dut.u_buffer.u_free_list.second_available);
+    note("flush resync", ok && status[8:0] == 9'(SEGMENTS) && mapped == SEGMENTS,
+         $sformatf("L%0d flush vs resync: disable at T, decision of 20007 at T%+0d (%s), flush loop cycle 2 at %s, flush commits at %s%s; counters%s (c0+1 c1+1 c10+1 c15+5 or c0+1 c4+1 c15+4 wanted); %0d free segments, %0d in the free map (256 wanted)",
+                   step, decision_of(20) - t, resynced ? "resynchronized" : "far jump", cycles_text(op2_cycle, t),
+                   cycles_text(opc_cycle, t), meet_seen ? ", met" : "", moved_text(), status[8:0], mapped));
+  endtask
+
   task automatic run_cases();
     register_write(ADDRESS_BOUND, 32'd1024);
     for (int step = 0; step <= 10; step++) case_advance_decision(step);
@@ -1142,6 +1207,11 @@ module collisions_tb;
     for (int step = -2; step <= 4; step++) case_disable_enable(step);
     for (int step = 0; step <= 8; step++) case_counter_read(step);
     pool_check("end");
+    $assertoff(0, dut);
+    for (int step = 0; step <= 24; step++) case_flush_resync(step);
+    note("flush resync", flush_resync_meets > 0,
+         $sformatf("the decision of an eighth far jump met a flush request entering the loop in %0d of 25 steps (1 or more wanted)",
+                   flush_resync_meets));
   endtask
 
 

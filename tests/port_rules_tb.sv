@@ -27,10 +27,16 @@
 //   reset), the room flag is low while the write side is in reset, and the bridge's request reaches
 //   the register file exactly two clk_pkt edges after the bridge raises it.
 //
-// Apart from the cases, the line "count at tlast" reports whether counter 0 takes a packet without
-// pkt_tlast on word 4 at its pkt_tlast, as section Global counters says ("one at every pkt_tlast of
-// any shape"), by reading it while such a packet waits after its word 4. It does not decide the cases'
-// result; make tlast-count judges it.
+// Apart from the cases, two lines report rules that the frozen RTL does not keep, which do not decide
+// the cases' result:
+// - "count at tlast" (make tlast-count): counter 0 takes a packet without pkt_tlast on word 4 at its
+//   pkt_tlast, as section Global counters says ("one at every pkt_tlast of any shape"), read while such
+//   a packet waits after its word 4;
+// - "held fields" (make held-fields): the bridge's address, direction and write data do not change
+//   while the register file can still see the request, since it copies them in every clk_pkt cycle in
+//   which it sees the request and a presetn write "may or may not take effect" (section Resets), whole.
+//   A monitor over the whole run checks it at every clk_pkt edge, and at the end presetn falls at 25
+//   points while a write waits in the register file for the context clear after rst_pkt_n.
 
 module port_rules_tb;
 
@@ -38,6 +44,7 @@ module port_rules_tb;
   timeprecision 1ps;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_BOUND = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_COUNTER = 12'h040;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h400;
@@ -241,6 +248,36 @@ module port_rules_tb;
     request_history = {request_history[1:0], dut.bus_request};
     #0.1;
     if (dut.u_registers.request_sync !== request_history[1] && $realtime > 100.0) request_early++;
+  end
+
+  // Line "held fields": at each clk_pkt edge at which the request can be seen, by the bridge's request or
+  // either stage of the register file's synchronizer, as at the edge before, the held fields must be as
+  // they were at that edge. Sampled at the edge, before the flops move.
+  logic [44:0] held_last = '0;
+  bit seen_last = 1'b0;
+  int held_changes = 0;
+  string held_text = "";
+  int request_clears = 0;
+
+  always @(posedge dut.clock_pkt) begin
+    logic [44:0] held;
+    bit seen;
+    held = {dut.u_apb.bus_address, dut.u_apb.bus_write, dut.u_apb.bus_write_data};
+    seen = dut.u_apb.bus_request === 1'b1 || dut.u_registers.u_request_sync.first_stage === 1'b1
+           || dut.u_registers.u_request_sync.second_stage === 1'b1;
+    if (seen && seen_last && held !== held_last) begin
+      held_changes++;
+      if (held_text == "") held_text = $sformatf("address, write and data %03h %b %08h after %03h %b %08h at %0.3f ns",
+                                                 held[44:33], held[32], held[31:0], held_last[44:33], held_last[32],
+                                                 held_last[31:0], $realtime);
+    end
+    held_last = held;
+    seen_last = seen;
+  end
+
+  // The bridge's reset clears a request in flight at this pclk edge
+  always @(posedge dut.clock_apb) begin
+    if (dut.reset_apb === 1'b1 && dut.u_apb.bus_request === 1'b1) request_clears++;
   end
 
   // Cycle n of clk_pkt runs from rising edge n to rising edge n + 1
@@ -941,6 +978,35 @@ module port_rules_tb;
                                           request_early));
     end
 
+    // Line "held fields": presetn falls 10 to 70 ns after psel of a CATCHUP_BOUND write that waits in
+    // the register file for the context clear after rst_pkt_n, and the master ends the access then. Both
+    // resets are held low for their minimum length, 60 ns (interface specification, section Resets).
+    for (int k = 0; k < 25; k++) begin
+      rst_pkt_n = 1'b0;
+      #60;
+      rst_pkt_n = 1'b1;
+      wait (dut.reset_pkt === 1'b0 && dut.reset_pkt_apb === 1'b0);
+      @(posedge pclk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = ADDRESS_BOUND;
+      apb_pwdata = 32'd1024;
+      #10;
+      apb_penable = 1'b1;
+      #(2.5 * k + 0.2);
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      #60;
+      presetn = 1'b1;
+      repeat (15) @(posedge pclk);
+    end
+    $display("held fields: %s, %0d field changes while the request could be seen (%s), %0d requests cleared by presetn in flight (1 or more wanted)",
+             held_changes == 0 && request_clears > 0 ? "PASS" : "FAIL", held_changes,
+             held_text == "" ? "none" : {"first: ", held_text}, request_clears);
     $display("INFO room flag high while the read side is in reset: %0d clk_pkt cycles, playout commits then: %0d",
              room_in_read_reset, commit_in_read_reset);
     judge(errors == 0, $sformatf("%0d APB or pkt_tready errors outside the cases", errors));

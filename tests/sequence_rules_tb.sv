@@ -30,12 +30,19 @@
 //   its depth with a ready base plays, a flow with span 0 is never declared lost, and disabled flows
 //   whose flush is held back play nothing.
 //
-// Apart from the cases, two lines report rules that the frozen RTL does not keep, which do not decide
-// the cases' result; make sequence-departures judges them:
+// Apart from the cases, four lines report rules that the frozen RTL does not keep, which do not decide
+// the cases' result; make rollback-first, walk-duplicate, first-malformed and unaccepted-last judge them:
 // - "rollback first": a rolled-back first packet leaves the flow started, with its base set and its
 //   slot empty (section Rollback), so the numbers between it and the next packet are played as AIS;
 // - "walk duplicate": a packet for a slot that still waits for the flush walk of a resynchronization
-//   is dropped as a duplicate (section Resynchronization).
+//   is dropped as a duplicate (section Resynchronization);
+// - "first malformed": a first packet found malformed at its word 1 (pkt_tlast there, or a pkt_tkeep
+//   bit low there) leaves the flow as a rolled-back one does (section Rollback, and the interface
+//   specification, section Packet format);
+// - "unaccepted last": an eighth far jump that is not accepted, being malformed at its word 1 or finding
+//   the pool empty, restarts the window but leaves the last accepted number, so the next packet is a
+//   misorder against the last packet that stayed accepted (sections Rollback, Window and drop rules and
+//   Resynchronization).
 module sequence_rules_tb;
 
   timeunit 1ns;
@@ -450,9 +457,20 @@ module sequence_rules_tb;
     end
   endtask
 
-  // Lines "rollback first" and "walk duplicate"
+  // Lines "rollback first", "walk duplicate", "first malformed" and "unaccepted last"
   string rollback_line = "";
   string walk_line = "";
+  string first_malformed_line = "";
+  string unaccepted_text = "";
+  int unaccepted_bad = 0;
+  int unaccepted_checks = 0;
+
+  // One check of the line "unaccepted last"
+  function automatic void unaccepted_note(input bit ok, input string what);
+    unaccepted_checks++;
+    if (!ok) unaccepted_bad++;
+    unaccepted_text = {unaccepted_text, unaccepted_text == "" ? "" : "; ", ok ? "" : "WRONG ", what};
+  endfunction
 
   initial begin
     logic [31:0] data;
@@ -781,6 +799,85 @@ module sequence_rules_tb;
       end
     end
 
+    // Line "first malformed": a first packet malformed at its word 1 is decided as if well formed and
+    // undone as a rollback, so the flow is started with its base set and its slot empty (Rollback), and
+    // the next packet at depth 1 plays the first one's number as AIS. Flow 42 gets pkt_tlast on word 1,
+    // flow 43 pkt_tkeep bit 0 low on word 1 and pkt_tlast on word 4.
+    begin
+      logic [31:0] status [2];
+      logic [31:0] lost_of [2];
+      int played_before [2];
+      int ais_before [2];
+      bit counters_ok;
+      bit ok;
+      enable_flow(42, 1);
+      enable_flow(43, 1);
+      played_before[0] = played[42];
+      played_before[1] = played[43];
+      ais_before[0] = played_ais[42];
+      ais_before[1] = played_ais[43];
+      read_counters(counts_before);
+      send(label_of(42), 16'd2000, 2);
+      send(label_of(43), 16'd3000, 5, 1, 32'hFFFF_FFFE);
+      wait_cycles(100);
+      compare_counters('{EV_RECEIVED, EV_RECEIVED, EV_MALFORMED, EV_MALFORMED}, counters_ok);
+      counts_before = counts_after;
+      flow_status(42, status[0]);
+      flow_status(43, status[1]);
+      send(label_of(42), 16'd2001);
+      send(label_of(43), 16'd3001);
+      wait_cycles(300);
+      register_read(ADDRESS_LOST + 12'(4 * 42), lost_of[0]);
+      register_read(ADDRESS_LOST + 12'(4 * 43), lost_of[1]);
+      ok = counters_ok;
+      for (int i = 0; i < 2; i++) begin
+        ok = ok && status[i][24] == 1'b1 && status[i][15:0] == 16'(2000 + 1000 * i) && status[i][20:16] == 5'd0
+             && played[42 + i] - played_before[i] == 2 && played_ais[42 + i] - ais_before[i] == 1 && lost_of[i] == 1;
+      end
+      first_malformed_line = $sformatf("%s, first packets 2000 of flow 42 (pkt_tlast on word 1) and 3000 of flow 43 (pkt_tkeep bit 0 low on word 1) counted as received and malformed only: %s; FLOW_STATUS %08h and %08h (started 1, span 0, bases 2000 and 3000 wanted); then 2001 and 3001 at depth 1: played %0d and %0d, AIS %0d and %0d, FLOW_LOST %0d and %0d (2, 1 and 1 wanted for each)",
+                                       ok ? "PASS" : "FAIL", counters_ok ? "yes" : "no", status[0], status[1],
+                                       played[42] - played_before[0], played[43] - played_before[1],
+                                       played_ais[42] - ais_before[0], played_ais[43] - ais_before[1], lost_of[0], lost_of[1]);
+      register_write(ADDRESS_CONFIG + 12'(4 * 42), config_word(1'b0, 1, label_of(42)));
+      register_write(ADDRESS_CONFIG + 12'(4 * 43), config_word(1'b0, 1, label_of(43)));
+      wait_cycles(200);
+      read_counters(counts_before);
+    end
+
+    // Line "unaccepted last", first part: an eighth far jump malformed at its word 1 resynchronizes the
+    // flow, is not accepted, and leaves the last accepted number at s + 1, so that N + 1 is a misorder.
+    // Flow 42 gets pkt_tlast on word 1, flow 43 pkt_tkeep bit 0 low on word 1.
+    for (int i = 0; i < 2; i++) begin
+      bit ok;
+      logic [31:0] status;
+      int s0;
+      int n;
+      s0 = 5000 + 1000 * i;
+      n = s0 + 30000;
+      enable_flow(42 + i, 15);
+      send(label_of(42 + i), 16'(s0));
+      send(label_of(42 + i), 16'(s0 + 1));
+      far_run(42 + i, n - 7, 7);
+      wait_cycles(100);
+      read_counters(counts_before);
+      if (i == 0) send(label_of(42), 16'(n), 2);
+      else send(label_of(43), 16'(n), 5, 1, 32'hFFFF_FFFE);
+      wait_cycles(200);
+      flow_status(42 + i, status);
+      send(label_of(42 + i), 16'(n + 1));
+      wait_cycles(100);
+      compare_counters('{EV_RECEIVED, EV_MALFORMED, EV_RESYNC, EV_FLUSHED, EV_FLUSHED,
+                         EV_RECEIVED, EV_ACCEPTED, EV_MISORDER}, ok);
+      unaccepted_note(ok && status[24] == 1'b1 && status[15:0] == 16'(n) && status[20:16] == 5'd0,
+                      $sformatf("flow %0d holding %0d and %0d, seven far jumps, eighth %0d with %s: FLOW_STATUS %08h (started 1, base %0d, span 0 wanted), then %0d: counters moved%s (0+2 1+1 8+1 9+1 10+1 15+2 wanted)",
+                                42 + i, s0, s0 + 1, n, i == 0 ? "pkt_tlast on word 1" : "pkt_tkeep bit 0 low on word 1",
+                                status, n, n + 1, moved_text()));
+      counts_before = counts_after;
+      register_write(ADDRESS_CONFIG + 12'(4 * (42 + i)), config_word(1'b0, 1, label_of(42 + i)));
+      wait_cycles(200);
+      read_counters(counts_before);
+    end
+
     // C: d = b exactly is ahead within the bound and starts a catch-up (Window and drop rules)
     begin
       enable_flow(4, 1);
@@ -1010,6 +1107,18 @@ module sequence_rules_tb;
       judge(data[24] == 1'b1 && data[15:0] == 16'd40007 && data[20:16] == 5'd0,
             $sformatf("FLOW_STATUS[20] after the restart: %08h (started %b base %0d span %0d), expected 1, 40007, 0",
                       data, data[24], data[15:0], data[20:16]));
+      // Line "unaccepted last", second part: the eighth packet found the pool empty and was not accepted,
+      // so once the walk has freed the old window, 40008 is a misorder against the old last number
+      begin
+        bit ok;
+        read_counters(counts_before);
+        send(label_of(20), 16'd40008);
+        wait_cycles(60);
+        compare_counters('{EV_RECEIVED, EV_ACCEPTED, EV_MISORDER}, ok);
+        unaccepted_note(ok, $sformatf("flow 20 with the pool empty, eighth far jump 40007 not accepted, then 40008 after the walk: counters moved%s (0+1 1+1 9+1 wanted)",
+                                      moved_text()));
+        counts_before = counts_after;
+      end
       send(label_of(36), 16'd501);
       wait_cycles(60);
       flow_status(36, data);
@@ -1022,6 +1131,9 @@ module sequence_rules_tb;
     judge(errors == 0, $sformatf("%0d APB or pkt_tready errors outside the cases", errors));
     $display("rollback first: %s", rollback_line == "" ? "FAIL, not reached" : rollback_line);
     $display("walk duplicate: %s", walk_line == "" ? "FAIL, not reached" : walk_line);
+    $display("first malformed: %s", first_malformed_line == "" ? "FAIL, not reached" : first_malformed_line);
+    $display("unaccepted last: %s, %0d of %0d checks wrong: %s", unaccepted_bad == 0 && unaccepted_checks == 3 ? "PASS" : "FAIL",
+             unaccepted_bad, unaccepted_checks, unaccepted_text == "" ? "not reached" : unaccepted_text);
     $display("sequence rules: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("%0d of %0d cases failed", failed, passed + failed);
