@@ -219,7 +219,7 @@ own-checks: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or --release. The hand-off views
 # come first, since sign-off compares the committed ones with them. The project's own layout reports
-# run beside the command, and their output follows its verdict. ECO 1's sign-off follows with the same
+# run beside the command, and their output follows its verdict. ECO 2's sign-off follows with the same
 # options.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef
@@ -255,7 +255,7 @@ signoff: $(FLOW_DIR)/synth.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(F
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
 	cat $(FLOW_DIR)/own_checks.log; \
-	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # The bench with the changes added after the release, as patches in eco/ on a copy of tb/, on the frozen
@@ -287,7 +287,8 @@ bench-more:
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_PATCHES := eco/counter_drops.patch eco/bench_drop_counters.patch eco/odu_idle_markers.patch \
   eco/bench_more_runs.patch eco/count_at_tlast.patch eco/rollback_first.patch eco/bench_drain_end.patch \
-  eco/rollback_flush.patch eco/playout_priority.patch eco/walk_eligibility.patch eco/walk_duplicate.patch
+  eco/rollback_flush.patch eco/playout_priority.patch eco/walk_eligibility.patch eco/walk_duplicate.patch \
+  eco/unaccepted_window.patch eco/flush_commit_idle.patch eco/bridge_held_fields.patch
 
 .PHONY: eco-rtl
 .PHONY: eco-copy
@@ -342,8 +343,8 @@ PLAYOUT_WAIT_TASKS ?= bound cover
 playout-wait:
 	PLAYOUT_WAIT_DIR=$(PLAYOUT_WAIT_DIR) PLAYOUT_WAIT_PATCHES="$(ECO_RTL_PATCHES)" tests/playout_wait.sh $(PLAYOUT_WAIT_TASKS)
 
-# The seventeen runs of make bench-more on the patched RTL, from a copy of the patched bench with the
-# patches that ECO 1's bench leaves out, so that ECO 1's bench stays as signed off
+# The seventeen runs of make bench-more on the patched RTL, from a copy of the patched bench with the bench
+# patches that it leaves out, so that the ECO's sign-off bench stays the one that ECO 1 signed off with
 ECO_ADDED_DIR := $(ECO_RTL_DIR)/bench_added
 ECO_ADDED_PATCHES := eco/bench_egress_gap.patch eco/bench_model_paths.patch eco/bench_counter_sums.patch
 
@@ -382,74 +383,76 @@ eco-synth: $(FLOW_DIR)/synth.v
 	  grep 'registers, worst\|whole netlist\|FAIL' $(ECO_SYNTH_DIR)/slack.log; \
 	done
 
-# ECO 1: every patch of ECO_RTL_PATCHES. A functional ECO on the routed database would replace the input
-# cones of a third of the logic (make eco-size), so the patched copy is laid out anew by the frozen
-# scripts and constraints in a build folder of its own, and signoff/minehead_iwf_eco1.toml holds the new
-# layout to the released one's ports, pins, pin order and outline. The released layout is built too,
-# since that configuration compares with it.
-ECO1_DIR := build/eco1
-ECO1_FLOW_DIR := $(ECO1_DIR)/flow
-ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+# ECO 2: every patch of ECO_RTL_PATCHES, the eleven of ECO 1 and the three after it. A functional ECO on
+# the routed database would replace the input cones of a third of the logic (make eco-size), so the
+# patched copy is laid out anew by the frozen scripts and constraints in a build folder of its own, and
+# signoff/minehead_iwf_eco2.toml holds the new layout to the released one's ports, pins, pin order and
+# outline. The released layout is built too, since that configuration compares with it. ECO 1's layout,
+# sign-off configuration (signoff/minehead_iwf_eco1.toml) and views (views/eco1) are no longer built or
+# checked; its make targets run at commit f97af42.
+ECO2_DIR := build/eco2
+ECO2_FLOW_DIR := $(ECO2_DIR)/flow
+ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 
 # Every make call on the ECO's build folder names the patched copy. A call that left RTL_FILES at the
 # frozen RTL would find the synthesis stage's inputs changed and lay the frozen RTL out in that folder.
-ECO1_MAKE = $(MAKE) FLOW_DIR=$(ECO1_FLOW_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+ECO2_MAKE = $(MAKE) FLOW_DIR=$(ECO2_FLOW_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
 
-.PHONY: eco1-layout
-eco1-layout: $(FLOW_DIR)/6_final.def eco-copy
-	mkdir -p $(ECO1_DIR)
+.PHONY: eco2-layout
+eco2-layout: $(FLOW_DIR)/6_final.def eco-copy
+	mkdir -p $(ECO2_DIR)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_RTL_DIR) $(ECO1_DIR)/design.json
-	$(ECO1_MAKE) gds spef
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_RTL_DIR) $(ECO2_DIR)/design.json
+	$(ECO2_MAKE) gds spef
 
 # The ECO's layout must come from the patched copy as it stands: each patched file's hash stands in the
 # synthesis stage's record of its inputs.
-.PHONY: eco1-synthesized
-eco1-synthesized:
-	@for file in $(ECO1_RTL_FILES); do \
-	  grep -qxF "$$(sha256sum $$file)" $(ECO1_FLOW_DIR)/stamps/synth || \
-	    { echo "eco1-synthesized: $(ECO1_FLOW_DIR) was not synthesized from $$file as it stands"; exit 1; }; \
+.PHONY: eco2-synthesized
+eco2-synthesized:
+	@for file in $(ECO2_RTL_FILES); do \
+	  grep -qxF "$$(sha256sum $$file)" $(ECO2_FLOW_DIR)/stamps/synth || \
+	    { echo "eco2-synthesized: $(ECO2_FLOW_DIR) was not synthesized from $$file as it stands"; exit 1; }; \
 	done
-	@echo "eco1-synthesized: $(ECO1_FLOW_DIR) was synthesized from the patched copy"
+	@echo "eco2-synthesized: $(ECO2_FLOW_DIR) was synthesized from the patched copy"
 
 # The ECO's sign-off: its layout, the RTL checks on the patched copy (make eco-rtl), the project's own
 # layout, scan and hand-off checks on the new layout, the bench against planted egress faults on the
 # patched copy, and the sign-off command with the ECO's configuration. The own layout reports run beside
 # the rest, once make eco-rtl has copied the patched files again. Every check runs, and the target fails
 # if any of them failed.
-.PHONY: signoff-eco1
-signoff-eco1: eco1-layout
+.PHONY: signoff-eco2
+signoff-eco2: eco2-layout
 	status=0; \
-	$(MAKE) eco1-synthesized || status=1; \
+	$(MAKE) eco2-synthesized || status=1; \
 	$(MAKE) eco-rtl || status=1; \
-	$(ECO1_MAKE) own-checks > $(ECO1_DIR)/own_checks.log 2>&1 & own=$$!; \
-	python3 scripts/check_floorplan $(ECO1_FLOW_DIR)/3_3_place.def || status=1; \
-	$(ECO1_MAKE) scan-shift SCAN_DIR=$(ECO1_DIR)/scan || status=1; \
-	$(ECO1_MAKE) handoff HANDOFF_DIR=$(ECO1_DIR)/handoff || status=1; \
+	$(ECO2_MAKE) own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & own=$$!; \
+	python3 scripts/check_floorplan $(ECO2_FLOW_DIR)/3_3_place.def || status=1; \
+	$(ECO2_MAKE) scan-shift SCAN_DIR=$(ECO2_DIR)/scan || status=1; \
+	$(ECO2_MAKE) handoff HANDOFF_DIR=$(ECO2_DIR)/handoff || status=1; \
 	$(MAKE) bench-faults BENCH_FAULT_SOURCE=$(ECO_RTL_DIR)/rtl BENCH_FAULT_TB_DIR=$(ECO_RTL_DIR)/tb \
-	  BENCH_FAULT_DIR=$(ECO1_DIR)/bench_faults || status=1; \
-	signoff run signoff/minehead_iwf_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	  BENCH_FAULT_DIR=$(ECO2_DIR)/bench_faults || status=1; \
+	signoff run signoff/minehead_iwf_eco2.toml $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own-checks failed"; status=1; }; \
-	cat $(ECO1_DIR)/own_checks.log; \
-	$(MAKE) eco1-synthesized || status=1; \
+	cat $(ECO2_DIR)/own_checks.log; \
+	$(MAKE) eco2-synthesized || status=1; \
 	exit $$status
 
-# ECO 1's checked abstract and timing models, committed beside release 1.1's, which its sign-off compares
+# ECO 2's checked abstract and timing models, committed beside release 1.1's, which its sign-off compares
 # with the rebuilt ones
-.PHONY: eco1-views
-eco1-views:
-	grep -qx "check: 0 failures" $(ECO1_DIR)/handoff/handoff_check.log
-	mkdir -p $(VIEWS_DIR)/eco1
-	cp $(ECO1_DIR)/handoff/minehead_iwf.lef $(foreach corner,SS TT FF,$(ECO1_DIR)/handoff/minehead_iwf_$(corner).lib) \
-	  $(VIEWS_DIR)/eco1/
+.PHONY: eco2-views
+eco2-views:
+	grep -qx "check: 0 failures" $(ECO2_DIR)/handoff/handoff_check.log
+	mkdir -p $(VIEWS_DIR)/eco2
+	cp $(ECO2_DIR)/handoff/minehead_iwf.lef $(foreach corner,SS TT FF,$(ECO2_DIR)/handoff/minehead_iwf_$(corner).lib) \
+	  $(VIEWS_DIR)/eco2/
 
-# ECO 1's layout picture for the README, scaled and cut to 64 colours
-.PHONY: eco1-image
-eco1-image:
-	$(ECO1_MAKE) image
-	convert $(ECO1_FLOW_DIR)/final.png -resize 1420x -colors 64 doc/images/eco1_layout.png
+# ECO 2's layout picture for the README, scaled and cut to 64 colours
+.PHONY: eco2-image
+eco2-image:
+	$(ECO2_MAKE) image
+	convert $(ECO2_FLOW_DIR)/final.png -resize 1420x -colors 64 doc/images/eco2_layout.png
 
 # Size of a functional ECO for each RTL patch alone and for all of them: a synthesis of each patched copy,
 # the points whose next state differs from the frozen RTL's netlist (an exact count where the registers

@@ -68,7 +68,7 @@ reason = "APB request and acknowledge, four-phase"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.bus_address*", "u_apb.bus_write", "u_apb.bus_write_data*", "u_registers.bus_read_data*", "u_registers.bus_error"]
-reason = "APB address, data and response are held from the request to the acknowledge"
+reason = "the bridge holds the address, direction and write data from the request to the acknowledge, but its reset clears them with the request while the register file may still copy them, a departure listed in signoff/pending (held_fields) that ECO 2 mends; the register file's response has no reset and is held from the acknowledge until the next request"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,7 +79,7 @@ reason = "a sideband entry is written before the write pointer that covers its s
 scheme = "reset"
 from = ["rst_pkt_n", "rst_odu_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+reason = "each reset pin is asynchronous to every clock, and both its assertion and its release pass through a plain two-flop synchronizer, without asynchronous clear, in every domain that it reaches (the specification, section Resets)"
 
 [[crossing]]
 scheme = "other"

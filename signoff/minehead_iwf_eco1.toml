@@ -1,7 +1,8 @@
-# ECO 1: the RTL and bench with every patch in eco/ (make eco-copy), laid out anew by the frozen scripts and
-# constraints (make eco1-layout). make eco1-layout writes the design file, with the patched copies in
-# place of rtl/ and tb/. The planted faults of the project's own checks stay with the released layout's
-# configuration, signoff/minehead_iwf.toml.
+# ECO 1: the RTL and bench with the first eleven patches in eco/, laid out anew by the frozen scripts and
+# constraints (make eco1-layout). ECO 2 replaces it, and no make target runs this configuration any
+# more; make signoff-eco1 runs it at commit f97af42. make eco1-layout writes the design file, with the
+# patched copies in place of rtl/ and tb/. The planted faults of the project's own checks stay with the
+# released layout's configuration, signoff/minehead_iwf.toml.
 include = "signoff/minehead_iwf.limits.toml"
 design = "build/eco1/design.json"
 
@@ -72,7 +73,7 @@ reason = "APB request and acknowledge, four-phase"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.bus_address*", "u_apb.bus_write", "u_apb.bus_write_data*", "u_registers.bus_read_data*", "u_registers.bus_error"]
-reason = "APB address, data and response are held from the request to the acknowledge"
+reason = "the bridge holds the address, direction and write data from the request to the acknowledge, but its reset clears them with the request while the register file may still copy them, which ECO 2 mends; the register file's response has no reset and is held from the acknowledge until the next request"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,7 +84,7 @@ reason = "a sideband entry is written before the write pointer that covers its s
 scheme = "reset"
 from = ["rst_pkt_n", "rst_odu_n", "presetn"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in every domain it reaches"
+reason = "each reset pin is asynchronous to every clock, and both its assertion and its release pass through a plain two-flop synchronizer, without asynchronous clear, in every domain that it reaches (the specification, section Resets)"
 
 [[crossing]]
 scheme = "other"
