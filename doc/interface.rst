@@ -372,7 +372,8 @@ where noted below.
      - 15:0 base, 20:16 span, 24 started, 25 catch-up, 26 flushing, others 0. While
        started is 0, base has no meaning: after an enable it may still show the flow's
        earlier base. Flushing is set from a disable to the end of its flush; the walk of
-       a resynchronization does not set it.
+       a resynchronization does not set it. Started reads 0 while the flow is disabled,
+       and its flush clears span and catch-up.
    * - 0x800 + 4f
      - ``FLOW_LOST[f]``
      - RO
@@ -432,8 +433,9 @@ aligned flag lives in the context macro.
    * - 13
      - AIS segments played
    * - 14
-     - segments cut by an egress FIFO reset while they were being written, once each.
-       Not counted at ``rst_pkt_n``, which clears the counters.
+     - segments of which an egress FIFO reset dropped a word, once each: the segment
+       being written and one picked before the reset, so at most two at one reset. Not
+       counted at ``rst_pkt_n``, which clears the counters.
    * - 15
      - segments freed by a flush (disable or resynchronization), including one whose
        ready or rollback write lands after the flush has cleared its slot
@@ -546,8 +548,10 @@ Where requests meet
        played in full and counted as played. When a disable and an advance meet in one cycle,
        the advance is applied first and the flush sees the advanced base.
    * - a FIFO reset against a segment in flight
-     - The write side drops the rest of the segment being written and counts it as cut
-       (not at ``rst_pkt_n``), and it starts again at the next segment's first word.
+     - The write side drops the rest of the segment being written, and the words of a
+       segment picked before the reset that reach it during the reset, and counts each
+       such segment once as cut, so at most two at one reset (not at ``rst_pkt_n``). It
+       starts again at the next segment's first word.
        Complete segments already in the FIFO are lost with it, without a count. They stay
        counted as played and are not replaced by AIS. The first word after the reset is a
        segment's first word, with ``odu_sos``.

@@ -148,7 +148,7 @@ flow accepts after it is enabled sets its base. For every later packet we comput
      - dropped as a pool-empty drop
    * - ``d < 16``, slot taken (accepted, or waiting for a flush walk)
      - duplicate, dropped
-   * - ``16 <= d <= b``
+   * - ``16 <= d <= b`` and ``d < 32768``
      - ahead, dropped. The flow starts a catch-up to ``seq``.
    * - ``b < d < 32768``
      - far ahead, dropped. It counts towards resynchronization.
@@ -186,8 +186,9 @@ malformed keeps the catch-up it started or moved, and a far packet keeps its pla
 far-jump count.
 
 A rolled-back first packet leaves the flow started, with its base set and its slot empty.
-A first packet that finds the pool empty is dropped and does not set the base, so the
-flow's next packet is again a first packet.
+Whether the next packet accepted then counts a misorder is free. A first packet that finds
+the pool empty is dropped and does not set the base, so the flow's next packet is again a
+first packet.
 
 
 Catch-up
@@ -227,12 +228,14 @@ resynchronizes the flow:
    count is kept.
 
 A slot that still waits for the walk counts as taken, so a packet for it is dropped as a
-duplicate. The walk reaches the eighth packet's slot before that packet's descriptor is
-written. If the pool is empty when the eighth packet arrives, the window still restarts at
-its number, empty, and the packet is a pool-empty drop. One flush engine serves every
-flow. While it is busy with another flow (a disable or another resynchronization), an
-eighth far jump does not resynchronize. It is dropped as ahead or late, as its number
-says, and the count stays at seven, so the next far jump tries again.
+duplicate. Only slots that held a segment wait for the walk, and after the eighth packet's
+own slot the order in which it frees them is free. The walk reaches the eighth packet's
+slot before that packet's descriptor is written. If the pool is empty when the eighth
+packet arrives, the window still restarts at its number, empty, and the packet is a
+pool-empty drop. One flush engine serves every flow. While it is busy with another flow (a
+disable or another resynchronization), an eighth far jump does not resynchronize. It is
+dropped as ahead or late, as its number says, and the count stays at seven, so the next
+far jump tries again.
 
 For example, a far end restarts its numbering at 0 while our base is 10,000, with the
 bound at 1,024. The restarted packets have ``d = 55536`` and lie 10,000 behind the base,
@@ -402,7 +405,7 @@ the flow's next segment to its next frame start, 0 to 15,295), the multiframe co
 MFAS of the next frame), the aligned flag, and the lost, AIS and played counters. A frame
 starts in a segment when its position is below 128, at that byte offset. Every played
 segment, real or AIS, moves the position on by 128 bytes modulo 15,296, and every frame
-start moves the count on by one modulo 256.
+start of an aligned flow moves the count on by one modulo 256.
 
 A real segment with P set (and L clear) re-aligns the position to its offset and makes the
 flow aligned. If its descriptor holds a valid MFAS byte (offset 121 or less), the count is
