@@ -705,16 +705,15 @@ writes a new one in a build folder of its own, and its own sign-off configuratio
 the same limits and lists the released database as frozen, so that the cells and nets that
 moved are counted. The chip must then take every view from the ECO's database.
 
-ECO 1 takes every patch below. Carried into the routed database by cones, they would replace a
-third of the logic, so ECO 1 lays the patched copy out anew with the frozen scripts and
-constraints, keeping the released layout's ports, pins, pin order and outline. It gives SIGNOFF
-PASS on its own configuration and passes every own check (run record Own checks after release
-1.1, section ECO 1). Its abstract and timing models stand in ``views/eco1``; the abstract equals
-release 1.1's, and the timing models differ. Every other figure of these notes describes release
-1.1. ECO 1's clock
-insertion at SS is 311.1 ps for ``clk_pkt``, 164.0 ps for ``clk_odu`` and 159.1 ps for
-``pclk`` (release 1.1: 304.9, 169.5 and 166.3 ps), so a chip that takes ECO 1 must take its
-views and balance its trees again.
+ECO 2 takes every patch below. Carried into the routed database by cones, they would replace a
+third of the logic, so ECO 2 lays the patched copy out anew with the frozen scripts and
+constraints, keeping the released layout's ports, pins, pin order and outline (run record ECO 2).
+Its abstract and timing models stand in ``views/eco2``; the abstract equals release 1.1's, and
+the timing models differ. Every other figure of these notes describes release 1.1. ECO 2's clock
+insertion at SS is 295.6 ps for ``clk_pkt``, 162.9 ps for ``clk_odu`` and 173.5 ps for
+``pclk`` (release 1.1: 304.9, 169.5 and 166.3 ps), so a chip that takes ECO 2 must take its
+views and balance its trees again. ECO 1, which took the first eleven patches, is replaced by
+ECO 2; its views stay in ``views/eco1``.
 
 The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``,
 with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
@@ -760,13 +759,21 @@ out (run record Own checks after release 1.1, sections Synthesis of the patched 
 Sign-off's RTL checks on the patched copy).
 
 For the two departures around a resynchronization's flush walk (section Open) either the RTL or
-the specification may change; ECO 1 takes the RTL's fixes, and whether it is the next release is
-open. The RTL's fixes are ready as ``eco/walk_eligibility.patch``, which holds a flow whose old
+the specification may change; ECO 1 and ECO 2 take the RTL's fixes, and whether ECO 2 is the next
+release is open. The RTL's fixes are ready as ``eco/walk_eligibility.patch``, which holds a flow whose old
 window is being walked as if a packet of it were in the sequence loop, so it is not picked, and
 ``eco/walk_duplicate.patch``, which judges a slot that the walk still holds as taken in the
 sequence decision. ``make eco-rtl`` applies them with the other patches and passes, both checks
 included. They are laid out and signed off in ECO 1 (run record Own checks after release 1.1,
-section Patches for the resynchronization walk).
+section Patches for the resynchronization walk), and again in ECO 2.
+
+The fixes of the four faults that release 1.1 and ECO 1 share (section Open) are
+``eco/unaccepted_window.patch``, which starts a first packet's window whenever the pool has a
+segment and writes the last accepted number only for an accepted packet,
+``eco/flush_commit_idle.patch``, which lets a disable's flush commit only while the flush engine
+is idle, and ``eco/bridge_held_fields.patch``, which takes the reset off the APB bridge's held
+address, direction and write data. ``make eco-rtl`` applies them after ECO 1's patches and
+passes, the four checks included. They are laid out and signed off in ECO 2 (run record ECO 2).
 
 
 Open
@@ -780,6 +787,24 @@ Open
   must read the markers only with ``odu_valid`` high, as it reads ``odu_data``, until the fix
   of section ECOs is taken. The check (``make idle-markers``, run by ``make signoff``) stands as
   an open sign-off item, so the block is not signed off while it fails.
+* A first packet found malformed at its word 1 leaves its flow unstarted, and an eighth far
+  jump that is not accepted, malformed at its word 1 or finding the pool empty, sets the flow's
+  last accepted number to its own, in release 1.1 and ECO 1. The first packet's number is then
+  never played as AIS, and counter 9 misses the next packet's misorder. The checks (``make
+  first-malformed`` and ``make unaccepted-last``) stand as open sign-off items; ECO 2 mends
+  both (section ECOs).
+* In release 1.1 and ECO 1, a disable's flush whose request enters the sequence loop in the
+  cycle of another flow's resynchronizing decision restarts the busy flush engine, and the
+  segments left in the resynchronization's walk never return to the pool, which then shrinks
+  at each such meeting until ``rst_pkt_n``. The directed test met it at 4 of 25 offsets, and
+  each meeting lost a segment (``make flush-resync``, an open sign-off item). Software can't avoid it, since the far jumps
+  come from the network; it should watch the free count in ``STATUS`` against the segments that
+  the flows hold and reset the packet side when segments are lost. ECO 2 mends it.
+* In release 1.1 and ECO 1, ``presetn`` clears the APB bridge's held address, direction and
+  write data together with its request, while the register file may still see the request and
+  copy the changing fields, so a write cut by ``presetn`` can take effect with some bits
+  changed or at another address. The chip should assert ``presetn`` only with no APB access in
+  flight. The check (``make held-fields``) stands as an open sign-off item; ECO 2 mends it.
 * A rolled-back first packet (one found malformed at its end) clears the flow's started flag,
   where the minehead-iwf specification, section Rollback, leaves the flow started with its
   base set. The flow's next packet is then a first packet again, and the numbers before it are
@@ -839,9 +864,9 @@ Open
   it ran on 87 of the die's 435 windows (s). The kit has no LVS deck, so LVS traced the GDS's
   metal and vias to the cells' pins without extracting devices (s).
 * A flood of two-word packets, one header every other cycle, for two flows whose segments are
-  due stops those flows' playout for as long as it lasts, in release 1.1 and in ECO 1, and in
-  ECO 1 it also holds back a per-flow counter read or an enable for as long. In a measured flood
-  of 2,000 ``clk_pkt`` cycles the read took 53.5 ns on release 1.1 and 1,933.5 ns on ECO 1
+  due stops those flows' playout for as long as it lasts, in release 1.1 and in ECO 2, and in
+  ECO 2 it also holds back a per-flow counter read or an enable for as long. In a measured flood
+  of 2,000 ``clk_pkt`` cycles the read took 53.5 ns on release 1.1 and 1,933.5 ns on ECO 2
   (``make packet-flood``). The fabric should not send such traffic, and software should allow
   for an access that lasts as long as a flood. Bursts of resynchronizations over all 44 flows
   lengthened a read by at most 13.1 ns at the ports, on both RTLs, in a measurement at eight

@@ -1064,46 +1064,58 @@ database still rebuilds from its own commit:
   counts what moved, and adds the ECO's own targets (for example, which cells and nets may
   change).
 
-ECO 1 takes every patch in ``eco/``. The RTL patches fix the eight departures of the frozen RTL
-that the own checks found: the drop counters (section Packets, ``counter_drops``), the ODU
-markers while ``odu_valid`` is low (the interface specification, section ODU words,
-``odu_idle_markers``), counter 0 for a packet without ``pkt_tlast`` on word 4 (the interface
-specification, section Global counters, ``count_at_tlast``), a rolled-back first packet
-(section Rollback, ``rollback_first``), a rollback that meets a disable's flush and a register
-read or an enable's clear that moves a playout commit (the interface specification, section
-Where requests meet, ``rollback_flush`` and ``playout_priority``), and the two departures around
-the resynchronization's flush walk, a packet accepted for a slot that still waits for the walk
-(section Resynchronization, ``walk_duplicate``) and a flow picked while the walk runs (section
-Playout, ``walk_eligibility``). For those two the RTL changes, and this specification stands as
-written. The bench patches check both drop counts exactly (``bench_drop_counters``) and add the
-runs ``frames`` and ``classes`` (``bench_more_runs``) and the end checks of every run
-(``bench_drain_end``); ``make bench-more`` also runs the last two on the frozen RTL. Three more
-bench patches, which ECO 1's bench leaves out, add the runs ``egress_gap`` (AIS segments as the
-first that a flow plays after an egress reset) and ``model_paths`` (cuts of a flow without an
-exact expectation, AIS segments with the multiframe count unknown, and R on a resynchronizing
-packet), and the counter sums of the interface specification, section Global counters, at every
-counter check with the run ``malformed_outcomes`` (malformed packets that are not accepted,
-``bench_counter_sums``). ``make bench-more`` runs them on the frozen RTL and ``make eco-rtl`` on
-the patched copy. The playout's priority holds a register access back for at most 31 cycles only
-while every pick that could commit does and resynchronizations come 16 cycles apart or more
-(``make playout-wait``); a flood of two-word packets breaks the first condition (``make
-packet-flood``). Bursts of resynchronizations over every flow break the second, and held a read
-back by at most 5 cycles in a measurement (``make resync-burst``).
+ECO 2 takes every patch in ``eco/``. ECO 1, which it replaces, took the first eleven, whose RTL
+patches fix the eight departures of the frozen RTL that the own checks found first: the drop
+counters (section Packets, ``counter_drops``), the ODU markers while ``odu_valid`` is low (the
+interface specification, section ODU words, ``odu_idle_markers``), counter 0 for a packet
+without ``pkt_tlast`` on word 4 (the interface specification, section Global counters,
+``count_at_tlast``), a rolled-back first packet (section Rollback, ``rollback_first``), a
+rollback that meets a disable's flush and a register read or an enable's clear that moves a
+playout commit (the interface specification, section Where requests meet, ``rollback_flush`` and
+``playout_priority``), and the two departures around the resynchronization's flush walk, a
+packet accepted for a slot that still waits for the walk (section Resynchronization,
+``walk_duplicate``) and a flow picked while the walk runs (section Playout,
+``walk_eligibility``). For those two the RTL changes, and this specification stands as written.
+ECO 2's three more RTL patches fix four faults that the frozen RTL and ECO 1 share: a first
+packet malformed at its word 1 left its flow unstarted, and an eighth far jump that is not
+accepted set the last accepted number (section Rollback, ``unaccepted_window``), a disable's
+flush could restart the flush engine that a resynchronization had just started (section
+Resynchronization, ``flush_commit_idle``), and the APB bridge's reset cleared the held address,
+direction and write data while the register file could still copy them, which now have no reset
+(section Resets, ``bridge_held_fields``). The bench patches check both drop counts exactly
+(``bench_drop_counters``) and add the runs ``frames`` and ``classes`` (``bench_more_runs``) and
+the end checks of every run (``bench_drain_end``); ``make bench-more`` also runs the last two on
+the frozen RTL. Three more bench patches, which ECO 2's bench leaves out, add the runs
+``egress_gap`` (AIS segments as the first that a flow plays after an egress reset) and
+``model_paths`` (cuts of a flow without an exact expectation, AIS segments with the multiframe
+count unknown, and R on a resynchronizing packet), and the counter sums of the interface
+specification, section Global counters, at every counter check with the run
+``malformed_outcomes`` (malformed packets that are not accepted, ``bench_counter_sums``). ``make
+bench-more`` runs them on the frozen RTL and ``make eco-rtl`` on the patched copy. The playout's
+priority holds a register access back for at most 31 cycles only while every pick that could
+commit does and resynchronizations come 16 cycles apart or more (``make playout-wait``); a flood
+of two-word packets breaks the first condition (``make packet-flood``). Bursts of
+resynchronizations over every flow break the second, and held a read back by at most 5 cycles in
+a measurement (``make resync-burst``).
 
-Carried in by cones, the eleven patches would replace the input cones of at least 1,663
-endpoints, 10,292 of the patched netlist's 29,878 combinational cells, most of them for the
-playout's priority, since a commit reaches every flow's state (``make eco-size``). That is a new
-layout in all but name, so ECO 1 lays the patched copy out anew:
+Carried in by cones, the fourteen patches would replace the input cones of at least 2,341
+endpoints, 12,347 of the patched netlist's 30,466 combinational cells, most of them for the
+playout's priority and for the two sequence unit patches of ECO 2, since a commit or a
+sequence decision reaches every flow's state (``make eco-size``). That is a new layout in all
+but name, so ECO 2 lays the patched copy out anew:
 
 * ``make eco-copy`` applies the patches to copies of ``rtl/`` and ``tb/`` in ``build/eco_rtl``,
-  and ``make eco-rtl`` runs the RTL checks on them, the lines of the eight departures included.
-* ``make eco1-layout`` runs the frozen scripts and constraints on the patched copy in
-  ``build/eco1/flow``, and writes the design file with the patched copies in place of ``rtl/``
+  and ``make eco-rtl`` runs the RTL checks on them, the lines of the twelve departures included.
+* ``make eco2-layout`` runs the frozen scripts and constraints on the patched copy in
+  ``build/eco2/flow``, and writes the design file with the patched copies in place of ``rtl/``
   and ``tb/``.
-* ``signoff/minehead_iwf_eco1.toml`` includes the same locked limits and holds the new layout to
+* ``signoff/minehead_iwf_eco2.toml`` includes the same locked limits and holds the new layout to
   the released layout's ports, pins, pin order and outline under ``[frozen]``.
-* ``make signoff-eco1`` runs the RTL checks, the own layout, floorplan, scan shift, hand-off and
+* ``make signoff-eco2`` runs the RTL checks, the own layout, floorplan, scan shift, hand-off and
   egress fault checks on the new layout, and the sign-off command with that configuration.
   ``make signoff`` runs it after the released layout's sign-off.
+
+ECO 1's configuration, ``signoff/minehead_iwf_eco1.toml``, and its views in ``views/eco1`` stay
+in the tree, outside the build; its make targets run at commit f97af42.
 
 A change of a few gates still goes onto the routed database by cones, as above.

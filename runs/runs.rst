@@ -42,6 +42,7 @@ release fc4d70e    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s
 ECO 1 fc4d70e      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
 release aa018c4    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 ECO 1 aa018c4      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
+ECO 2 673fddf      ECO 2   GDS, PASS        +34 (s) 0 (s) +5.9 (s) 0        0 (s) 49,469 (s)   7,227 (s)    ECO 2
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
@@ -65,5 +66,9 @@ capacity. The release row comes from the whole sign-off run of commit a2a2bba wi
 and the release 1.1 row from that of commit beffabc, on the same layout.
 
 The ECO 1 row is ``make signoff-eco1 SIGNOFF_ARGS=--record`` on commit 842e069, whose RTL is the
-frozen RTL with every patch in ``eco/``; its figures are ``minehead_iwf_eco1`` in
+frozen RTL with the eleven patches that ``eco/`` held then; its figures are ``minehead_iwf_eco1`` in
+``runs/signoff.csv``.
+
+The ECO 2 row is ``make signoff-eco2 SIGNOFF_ARGS=--record`` on commit 673fddf, whose RTL is the
+frozen RTL with ECO 1's eleven patches and three more; its figures are ``minehead_iwf_eco2`` in
 ``runs/signoff.csv``.
