@@ -715,31 +715,31 @@ insertion at SS is 295.6 ps for ``clk_pkt``, 162.9 ps for ``clk_odu`` and 173.5 
 views and balance its trees again. ECO 1, which took the first eleven patches, is replaced by
 ECO 2; its views stay in ``views/eco1``.
 
-The fix of the drop counters (section Open) is ready as an RTL patch, ``eco/counter_drops.patch``,
-with a bench patch that checks both drop counters exactly. ``make eco-rtl`` applies them to
-copies of the RTL and the bench and runs the drop-counter, scheduler, reset and bench checks
-there, and all of them pass (run record Drop-counter RTL patch), as does the FIFO cut test added
-since (run record Own checks after release 1.1, sections Egress FIFO cut test and FIFO cut test
-with frame starts and cut segments of packets in bursts). A synthesis
-of the patched copy changes the input cones of three registers of the sequence unit, about 21
+The fix of the drop counters (section Open) is ready as an RTL patch,
+``eco/counter_drops.patch``, with a bench patch that checks both drop counters exactly. ``make
+eco-rtl`` applies them to copies of the RTL and the bench and runs the drop-counter, scheduler,
+reset and bench checks there, and all of them pass (run record Drop-counter RTL patch), as does
+the FIFO cut test added since (run record Own checks after release 1.1, sections Egress FIFO cut
+test and FIFO cut test with frame starts and cut segments of packets in bursts). A synthesis of
+the patched copy changes the input cones of three registers of the sequence unit, about 21
 cells, so the ECO would be small. The released views still count as the frozen RTL does.
 
 The fix of the ODU markers while ``odu_valid`` is low (section Open) is ready as
-``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each
-gains a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies
-it with the other patches and passes. It is laid out and signed off in ECO 1 (run record Own checks
-after release 1.1, section Egress faults that passed the FIFO cut test).
+``eco/odu_idle_markers.patch``. It ANDs the six marker outputs with ``odu_valid``, so each gains
+a gate after its output register, as ``odu_valid`` already has. ``make eco-rtl`` applies it with
+the other patches and passes. It is laid out and signed off in ECO 1 and again in ECO 2 (run
+record Own checks after release 1.1, section Egress faults that passed the FIFO cut test).
 
 The fix of counter 0 for a packet without ``pkt_tlast`` on word 4 (section Open) is ready as
 ``eco/count_at_tlast.patch``: the receiver counts received and malformed packets one cycle after
 each ``pkt_tlast``. ``make eco-rtl`` applies it with the other patches and passes. It is laid
-out and signed off in ECO 1 (run record Own checks after release 1.1, section Faults that passed
-the bench and every directed test).
+out and signed off in ECO 1 and again in ECO 2 (run record Own checks after release 1.1, section
+Faults that passed the bench and every directed test).
 
 The fix of a rolled-back first packet (section Open) is ready as ``eco/rollback_first.patch``,
 which keeps the flow started. ``make eco-rtl`` applies it with the other patches and passes. It
-is laid out and signed off in ECO 1 (run record Own checks after release 1.1, section Sequence
-faults and two departures).
+is laid out and signed off in ECO 1 and again in ECO 2 (run record Own checks after release 1.1,
+section Sequence faults and two departures).
 
 The fixes of a rollback that meets a disable's flush and of the playout's priority on the
 context macro (section Open) are ready as ``eco/rollback_flush.patch`` and
@@ -748,24 +748,24 @@ as flushed; the second keeps a register read or clear off the context macro whil
 commit, and lets a commit start in a counter read's second cycle. With them the latency at depth
 1 is unchanged (13.862 to 14.956 ns in the ports' rules test). ``make eco-rtl`` applies them
 with the other patches and passes, both checks included. They are laid out and signed off in ECO
-1 (run record Own checks after release 1.1, section Patches for the rollback against a flush and
-the playout's priority).
+1 and again in ECO 2 (run record Own checks after release 1.1, section Patches for the rollback
+against a flush and the playout's priority).
 
 A synthesis of the copy with all eleven patches (``make eco-synth``) gave 38,973 cells against
 the frozen RTL's 38,732 and, by the synthesis's own layout estimate, the 941 ps clock met with
 20 ps to spare against 19 ps. The sign-off command's design, bench, coverage and mutant checks
-pass on a clone with every patch, with the frozen RTL's bench figures. ECO 1 lays all of them
-out (run record Own checks after release 1.1, sections Synthesis of the patched copy and
-Sign-off's RTL checks on the patched copy).
+pass on a clone with every patch, with the frozen RTL's bench figures. ECO 1 laid all of them
+out, and ECO 2 lays them out with three more (run record Own checks after release 1.1, sections
+Synthesis of the patched copy and Sign-off's RTL checks on the patched copy).
 
 For the two departures around a resynchronization's flush walk (section Open) either the RTL or
-the specification may change; ECO 1 and ECO 2 take the RTL's fixes, and whether ECO 2 is the next
-release is open. The RTL's fixes are ready as ``eco/walk_eligibility.patch``, which holds a flow whose old
-window is being walked as if a packet of it were in the sequence loop, so it is not picked, and
-``eco/walk_duplicate.patch``, which judges a slot that the walk still holds as taken in the
-sequence decision. ``make eco-rtl`` applies them with the other patches and passes, both checks
-included. They are laid out and signed off in ECO 1 (run record Own checks after release 1.1,
-section Patches for the resynchronization walk), and again in ECO 2.
+the specification may change; ECO 1 and ECO 2 take the RTL's fixes, and whether ECO 2 is the
+next release is open. The RTL's fixes are ready as ``eco/walk_eligibility.patch``, which holds a
+flow whose old window is being walked as if a packet of it were in the sequence loop, so it is
+not picked, and ``eco/walk_duplicate.patch``, which judges a slot that the walk still holds as
+taken in the sequence decision. ``make eco-rtl`` applies them with the other patches and passes,
+both checks included. They are laid out and signed off in ECO 1 and again in ECO 2 (run record
+Own checks after release 1.1, section Patches for the resynchronization walk).
 
 The fixes of the four faults that release 1.1 and ECO 1 share (section Open) are
 ``eco/unaccepted_window.patch``, which starts a first packet's window whenever the pool has a
