@@ -377,7 +377,7 @@ unaccepted-last:
 COLLISIONS_DIR ?= build/collisions
 COLLISIONS_RTL_DIR ?= rtl
 COLLISIONS_TIMEOUT ?= 120
-COLLISIONS_CASES := 192
+COLLISIONS_CASES := 193
 COLLISIONS_RTL = $(patsubst rtl/%,$(COLLISIONS_RTL_DIR)/%,$(RTL_FILES))
 ROLLBACK_FLUSH_DIR ?= build/rollback_flush
 PLAYOUT_PRIORITY_DIR ?= build/playout_priority
