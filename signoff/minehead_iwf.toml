@@ -220,7 +220,7 @@ says = "sequence rules: 42 passed, 1 failed"
 name = "recheck_unstarted"
 patch = "tests/cases/recheck_unstarted.patch"
 command = "make -f tools/sim.mk collisions COLLISIONS_DIR=build/faults/recheck_unstarted/sim"
-says = "collisions: 190 passed, 2 failed"
+says = "collisions: 191 passed, 2 failed"
 
 [[fault]]
 name = "top_class_started"

@@ -5,7 +5,8 @@
 // context clear against the playout's commit (D, D2), a CATCHUP_BOUND write against a decision (E), an
 // enable against a lookup (F), a resynchronization's walk against the playout's reads (G), a payload
 // bank write and a window write against reads (H, H2), a rollback against its well-formed copy (I), a
-// disable and an enable right after a pick (J) and a counter read against its update (K). The cases
+// disable and an enable right after a pick (J), a counter read against its update (K) and, on every
+// flow, a ready write against a pick of its own flow (M). The cases
 // read the cycles of the block's events from its internal signals, compare the counters exactly, check
 // every segment's words at the east pins, and check that every segment is free after the cases that
 // free them.
@@ -1111,6 +1112,37 @@ module collisions_tb;
     judge(ok, $sformatf("K%0d counter read vs update: read %0d, value_before %0d, after %0d", step, value, value_before, after));
   endtask
 
+  // M: a ready write against a pick of its own flow, on every flow (Sequence window: the playout plays
+  // only ready slots, so a segment that is still being written is waited for). Each flow in turn, at
+  // depth 1 with an empty window, gets 20 packets back to back, so that each packet's slot becomes
+  // the base while its words and descriptor are still being written. Every segment must reach the
+  // east pins whole and in order, with its own words.
+  task automatic case_every_flow_ready();
+    int bad_flows;
+    int errors_before;
+    string first_bad;
+    bad_flows = 0;
+    first_bad = "";
+    for (int f = 0; f < 44; f++) begin
+      bit ok;
+      errors_before = odu_errors;
+      enable_flow(f, 1);
+      played_number[f].delete();
+      for (int i = 0; i < 20; i++) send(label_of(f), f, 16'(500 + i));
+      wait_cycles(400);
+      ok = odu_errors == errors_before && played_number[f].size() == 20;
+      for (int i = 0; i < played_number[f].size() && ok; i++) ok = played_number[f][i] == 500 + i;
+      if (!ok) begin
+        bad_flows++;
+        if (first_bad == "") first_bad = $sformatf("flow %0d: %0d segments played, %0d bad at the east pins (%s)", f,
+                                                   played_number[f].size(), odu_errors - errors_before, odu_first_error);
+      end
+      disable_flow(f);
+    end
+    judge(bad_flows == 0, $sformatf("M every flow at depth 1, 20 packets back to back: %0d flows wrong%s", bad_flows,
+                                    first_bad == "" ? "" : {", first ", first_bad}));
+  endtask
+
   // L: a disable's flush against a resynchronization (Resynchronization: one flush engine serves every
   // flow, and an eighth far jump does not resynchronize while it is busy; Where requests meet: a segment
   // is freed exactly once). Flow 20 at depth 14 holds 0 to 2 and has had seven far jumps ahead, 20000
@@ -1206,6 +1238,7 @@ module collisions_tb;
     disable_flow(11);
     for (int step = -2; step <= 4; step++) case_disable_enable(step);
     for (int step = 0; step <= 8; step++) case_counter_read(step);
+    case_every_flow_ready();
     pool_check("end");
     $assertoff(0, dut);
     for (int step = 0; step <= 24; step++) case_flush_resync(step);
