@@ -211,3 +211,48 @@ copy of ECO 2's patched RTL and run with the ports' rules test of commit 4be1028
 passed, 0 failed``, ``held fields: PASS``): the sweep's requests are cut while the register file
 waits in its idle state for the context clear, so none of them reaches the lost-request path,
 and after each cut the master starts no access until the bridge has left its reset.
+
+Release run of commit 5ec4adf
+-----------------------------
+
+In a fresh clone of commit 5ec4adf with an empty ``HOME``, ``make signoff SIGNOFF_ARGS=--release``
+took 154 minutes. It rebuilt release 1.1's layout (``5_3_eco.def`` sha256 ``bbed8baa...``,
+``6_final.def`` ``0c5d55cc...``) and ECO 2's (``5_3_eco.def`` ``479f85af...``, ``6_final.def``
+``d2f7519d...``) equal to the record run's. The sign-off command gave::
+
+    PASS  faults       31 of 31 items passed, 724 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf: 30 passed; not applicable: lock, frozen, antenna, levels
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 240 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS minehead_iwf_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+The lock check is not applicable in a clone that has no lock folder beside it; ``signoff lock``
+in the working checkout gave LOCK PASS. Every own check passed on ECO 2. On release 1.1 exactly
+the twelve lines of ``signoff/pending`` failed (counter-race, idle-markers, tlast-count,
+rollback-first, walk-duplicate, rollback-flush, playout-priority, walk-eligibility,
+first-malformed, unaccepted-last, flush-resync, held-fields), so ``make signoff`` ended with an
+error. CI (``.ci/run`` in a fresh clone of the same commit, empty ``HOME``) passed in 8 minutes 12
+seconds beside it.
+
+The release run's mutant check on ECO 2 set aside mutant 94 (``playout_unit.sv:368``), which had
+survived the record run, and drew mutant 111 in its place: ``sequence_flow.sv:209`` with
+``unready_slot_next == base_slot_next`` stuck at 0 in flow 41's ``base_ready``, so that a base
+whose write is still in flight counts as ready. It survived (29 of 30 and 17 of 20 caught, as in
+the record run). In a scratch copy of ECO 2's RTL with that change in flow 41 alone it also passed
+every directed test (sequence rules 43, collisions 192, port rules 85, playout rules 13, register
+rules 49, counter race 9, scheduler class 4, FIFO cut 50). The collisions test's case M (commit
+fe2c14b) gives every flow in turn 20 packets back to back at depth 1 and checks each segment at
+the east pins. It fails on that copy (flow 41 played none of its 20 segments; ``collisions: 191
+passed, 2 failed``) and passes on the frozen RTL, on ECO 1's copy and on ECO 2's copy (``collisions:
+193 passed, 0 failed``). The planted fault ``recheck_unstarted`` of the sign-off configuration now
+reads ``collisions: 191 passed, 2 failed``. No release run has been made of commit fe2c14b; the
+sign-off command's bench, which decides the mutants, does not run the directed tests, so mutant 111
+would still survive there.
+
+``signoff run signoff/minehead_iwf.toml --only faults`` on commit fe2c14b in the working checkout,
+without ``--release``, caught 27 of its 28 faults, ``recheck_unstarted`` with ``collisions: 191
+passed, 2 failed``. ``model_timing`` ended in an error, since its clean run found no hand-off
+views in that checkout's build folder (``make handoff`` had run only in the release clone); the
+fault itself was not changed.

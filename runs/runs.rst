@@ -43,6 +43,8 @@ ECO 1 fc4d70e      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s
 release aa018c4    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    Own checks after release 1.1
 ECO 1 aa018c4      ECO 1   GDS, PASS        +36 (s) 0 (s) +10 (s)  0        0 (s) 49,769 (s)   7,258 (s)    Own checks after release 1.1
 ECO 2 673fddf      ECO 2   GDS, PASS        +34 (s) 0 (s) +5.9 (s) 0        0 (s) 49,469 (s)   7,227 (s)    ECO 2
+release 5ec4adf    e3e39c7 GDS, PASS        +41 (s) 0 (s) +6.6 (s) 0        0 (s) 50,882 (s)   7,316 (s)    ECO 2
+ECO 2 5ec4adf      ECO 2   GDS, PASS        +34 (s) 0 (s) +5.9 (s) 0        0 (s) 49,469 (s)   7,227 (s)    ECO 2
 ================== ======= ================ ======= ===== ======== ======== ===== ============ ============ ===============================
 
 The release runs of commits ed91054, 8d29c5f, b01f66e, 2c855a8, e1454cb and 79290c9 rebuilt
